@@ -1,0 +1,207 @@
+Design review
+=============
+
+The plan of the block was reviewed three times by reviewers who had no part in it and were given only the
+requirements and the plan. Each row below is a fault that a reviewer showed with a worked case. The fix is
+now part of the specification, and the last column names the testbench run (``+test=...``), model check or
+layout run that covers it. A row marked *open* is not yet covered.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1.1
+     - R0 and R1 are stored as 2^-s R while the spreader uses the unscaled responses, so with s = 6 the
+       chips come out 8 times too large and saturate.
+     - high
+     - The scale is A rsqrt(2^(s-25) E), with s added at the normalize stage of the reciprocal square root.
+     - ``+test=power``: two slots whose channels differ 4x give the same chip energy.
+   * - 1.2
+     - Scaling each back-substitution result as it is written mixes scaled and unscaled operands
+       (L = [[1,0],[0.5,1]], y = [1,1], g = 0.25 gives 0.219 for 0.125).
+     - high
+     - g multiplies y(i) as back substitution reads it.
+     - Model against a floating-point solve (model/accuracy.py); chips bit for bit in every run.
+   * - 1.3
+     - A dead user, or fewer users padded to 8, gives a zero diagonal, the reciprocal square root clips and
+       live users lose about 28 dB.
+     - high
+     - Blocks sized by the slot's user count, and a drop threshold that drops the user.
+     - ``+test=users`` (1 and 8 users), ``+test=drop`` (dead user, collinear pair).
+   * - 1.4
+     - One register set serves two slots in flight, so a slot on air loses users or uses new codes.
+     - high
+     - A parameter set is copied into the slot at intake start and travels with its buffers.
+     - ``+test=workload`` (user count and codes change every slot), ``+test=regs``.
+   * - 1.5
+     - After an underrun every later slot goes out one slot late.
+     - high
+     - Each strobe carries a slot number, and a late slot is discarded (second review, case 2.2).
+     - ``+test=underrun``.
+   * - 1.6
+     - The slot cycle count includes time spent waiting for buffers that the spreader holds.
+     - medium
+     - The ready outputs rise only when a whole bank is free, and the figure is taken on the sustained
+       workload.
+     - ``+test=workload`` (FIGURE slot_cycles).
+   * - 1.7
+     - One accumulator per lane cannot reach two MACs a cycle in the Gram (15,616 cycles).
+     - low
+     - Two accumulators per lane.
+     - ``+test=workload`` (FIGURE slot_cycles).
+   * - 1.8
+     - The spreader's multipliers and registers do not fit a 210 um channel.
+     - high
+     - Wider channels, with only the capture and output registers in the channel.
+     - First placement: density and congestion maps.
+   * - 1.9
+     - SRAM input hold at the slow corner is about 1.0 ns, so registers beside the pins miss hold by
+       about 0.74 ns on about 960 pins.
+     - medium
+     - Hold repaired at both corners, the choice of scheme made from placed slack.
+     - Placed and routed hold at the slow and fast corners.
+   * - 1.10
+     - Columns of exactly the macro width leave no room for halos, and soft blockages would empty the
+       logic channels.
+     - medium
+     - Columns of macro width plus a 10 um halo, macros flush with the core edge, no blockage over
+       channels that hold logic.
+     - Floorplan check (scripts/check_floorplan) in CI.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 2.1
+     - With the response b = c * h and chips conj(b) d, one user with a single tap receives the sum of
+       conj(c)^2, which is zero for an alternating code, and a delayed tap is delayed twice.
+     - high
+     - The response is the conjugated, time-reversed code convolved with the channel, and the spreader
+       places each symbol's response around its chip offset.
+     - ``+test=users``: the chips of one user are passed through the channel and despread in the testbench.
+   * - 2.2
+     - An underrun with no slot in the block either shifts every later slot by one strobe or discards
+       every later slot.
+     - high
+     - Slot numbers in the parameter set and a writable strobe count. A slot goes out only at the strobe
+       with its number, older slots are discarded and newer ones wait.
+     - ``+test=underrun``.
+   * - 2.3
+     - After a core reset in mid-slot, intake restarts inside a slot with reset parameters, and estimates
+       and symbols of different slots are paired.
+     - high
+     - A start bit (ENABLE) that core reset clears. Ready outputs stay low until it is set.
+     - ``+test=resets``.
+   * - 2.4
+     - With a diagonal load q the forward energy is no longer the transmitted energy (one user, q = 0.25,
+       80% of the requested power).
+     - high
+     - The diagonal load is removed. The drop threshold alone keeps small diagonals from the reciprocal
+       square root.
+     - ``+test=power``.
+   * - 2.5
+     - A slot can take a half-written parameter set, because intake starts at a time that software does
+       not control.
+     - high
+     - Staging registers and a COMMIT write. An intake takes only a committed set.
+     - ``+test=regs``.
+   * - 2.6
+     - A user that fails the threshold after the first block row comes back in the next row, so every third
+       symbol is lost.
+     - high
+     - The drop is latched per user for the slot. Later reciprocals are 0 and the user's symbols are taken
+       as 0, and g is 0 when the energy is 0.
+     - ``+test=drop`` (cases late_drop and redrop).
+
+Third review
+------------
+
+This round covered the plan after the fixes of the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 3.1
+     - With the request registered beside each SRAM a read takes 3 cycles, so the planned 13-cycle return of
+       the reciprocal square root becomes 14.
+     - high
+     - The 13 cycles are counted from the factor read request and include the 3-cycle read. The return
+       stage is dropped: the factor sequencer takes the reciprocal straight from the denormalize stage.
+     - An assertion in the RTL on every diagonal, active in every testbench run.
+   * - 3.2
+     - The pre-cursor chips of symbol 0 of field 1 fall before the slot and are not sent, while R0 assumes
+       they are. A single path at a delay of 15 chips leaves 1/16 of symbol 0 at the handset.
+     - high
+     - Neither field sends its pre-cursor chips, and block row 0 is factored from R0 truncated to the chips
+       that are sent, so every symbol is zero-forced exactly.
+     - ``+test=users`` (case late_path, despread in the testbench).
+   * - 3.3
+     - The drop threshold had no floor. A threshold of 0 passes a zero diagonal, and a diagonal of 2^-9
+       saturates its reciprocal without a status bit.
+     - medium
+     - A diagonal is dropped when it is at or below the threshold or at or below 128 (2^-8 of full scale),
+       below which its reciprocal would saturate.
+     - ``+test=drop`` (dead user with a threshold of 0, collinear pair).
+   * - 3.4
+     - Without a diagonal load the forward results of a nearly collinear pair reach 22.6 times the symbols
+       and overflow 16 bits.
+     - medium
+     - The headroom is stated in the specification, and a sticky SAT status bit records any saturation in
+       the solves.
+     - ``+test=range`` (case sat sets SAT, case cancel must not).
+   * - 3.5
+     - A commit in the same cycle as a take could lose a parameter set if software judged by TAKEN alone.
+     - medium
+     - PENDING shows a committed set that is not yet taken. The take gets the old set and the new one stays
+       pending.
+     - ``+test=regs`` (commit in the cycle of a take).
+   * - 3.6
+     - An air slot that ended only at the next slot strobe would send zeros with chip_valid high through
+       the uplink slots.
+     - medium
+     - Already handled: an air slot ends after chip 863, and chip strobes outside an air slot are ignored.
+       The specification now says so.
+     - ``+test=workload`` and ``+test=idle`` (no chip_valid outside an air slot).
+   * - 3.7
+     - A STROBE_COUNT write in the cycle of a strobe had no stated outcome.
+     - low
+     - The strobe carries the old value and the register takes the written one.
+     - ``+test=underrun``.
+   * - 3.8
+     - The comparison of 8-bit slot numbers across the wrap was not defined.
+     - low
+     - Differences modulo 256: 0 is the next strobe's slot, 1 to 127 newer, 128 to 255 passed.
+     - ``+test=underrun`` (numbers across the wrap).
+   * - 3.9
+     - The phase budgets did not add up to the stated total.
+     - low
+     - The budget is restated with control time: 44,000 cycles at most, against 48,000.
+     - ``+test=workload`` (FIGURE slot_cycles).
+   * - 3.10
+     - The SRAM wrappers' registers and the parameter-set copies sit outside the four root gates, which
+       puts the 90% gated-flop target at risk.
+     - low
+     - Those registers load only under an enable, so synthesis places them behind inferred clock gates.
+     - Gated-flop count after synthesis (open until measured).

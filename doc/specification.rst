@@ -1,0 +1,1066 @@
+===============================================
+jtp joint-transmission precoder: specification
+===============================================
+
+jtp precodes one carrier of an eight-antenna TD-SCDMA sector for joint
+transmission. For each downlink slot it takes the uplink channel estimates of
+up to eight users, which by TDD reciprocity hold for the next downlink slot,
+and the symbols of both data fields. It solves the zero-forcing system of the
+slot with a block Cholesky factorization, normalizes the transmit power and
+presents 864 chips on eight antennas, so that each handset needs only to
+despread with its own code. The block is one flat level, ``jtp``, on IHP
+SG13G2. Its core clock runs at 102.4 MHz, 80 times the chip rate of 1.28 Mcps,
+and must close at the slow corner (1.08 V, 125 C).
+
+The ports and registers are specified in *jtp interface*. The arithmetic below is normative, and
+``model/jtp_model.py`` is its executable form. The RTL must match the model bit
+for bit.
+
+
+Function
+========
+
+Slot and users
+--------------
+
+A downlink slot is 864 chips: field 1 (chips 0 to 351), the midamble (352 to
+495), field 2 (496 to 847) and the guard period (848 to 863). Each data field
+carries 22 symbols per user at spreading factor 16. A slot serves K users
+(1 to 8, register USERS). Users k >= K take part in no phase.
+
+The channel estimate ``h_ka(t)`` of user k at antenna a has 16 taps. The code
+``c_k(j)`` of user k has 16 chips from {1, j, -1, -j}. The combined response of
+the user at the antenna, 31 chips long, is the conjugated and time-reversed
+code convolved with the channel. The system that a slot solves is block
+Toeplitz with 22 block rows per field. Its diagonal block R0 (K x K, Hermitian)
+correlates the responses of two users in the same symbol, and its
+sub-diagonal block R1 correlates them one symbol apart. The chips before each
+field are never sent, so block row 0 uses R0T, the part of R0 from the field
+start on, and symbol 0 is still zero-forced exactly. Both fields use the same
+system and the same factors.
+
+Processing
+----------
+
+A slot passes through the phases below, in order, under one sequencer. While
+it is processed, the slot before it can be on air.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Phase
+     - Unit
+     - Work
+   * - Intake
+     - ``jtp_intake``
+     - Writes K x 64 estimate words to EST and K x 44 symbol words to SYM.
+   * - Response
+     - ``jtp_response``
+     - Convolves each channel with its code, 8K x 31 values, and writes RESP.
+   * - Gram
+     - ``jtp_proc`` (lanes)
+     - Finds the shift s in a pass over the diagonals, then forms R0, R0T and
+       R1 and writes them scaled into SYM.
+   * - Factor
+     - ``jtp_proc`` (lanes, rsqrt)
+     - Factors 22 block rows into FACTOR, with one reciprocal square root per
+       user and row (176 for K = 8) on the critical path.
+   * - Solve
+     - ``jtp_proc`` (lanes)
+     - Forward solve of both fields (lane 0 field 1, lane 1 field 2), energy,
+       scale, back substitution. Results go into SYM in place.
+   * - Air
+     - ``jtp_spreader``
+     - Forms one chip on eight antennas per chip strobe from RESP and SYM.
+
+The forward-solve energy equals the energy of the precoded signal. The scale
+is therefore known before back substitution starts and is applied to each
+forward result as back substitution reads it.
+
+A user whose diagonal falls to the drop threshold or below in any block row
+is dropped for the whole slot. Its reciprocal diagonal is 0 from that row on and
+its symbols count as 0 in both fields, so a dead or collinear user never
+reaches the reciprocal square root with a zero. STATUS records the drop and the
+drop mask.
+
+
+Arithmetic
+==========
+
+Every value is an integer in two's complement. The model and the RTL perform
+exactly the operations below. Accumulations are exact in 40 bits (48 bits for
+the energy), so their order is free. Rounding and saturation happen only where
+this section says.
+
+Notation
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Term
+     - Meaning
+   * - ``rnd(v, s)``
+     - ``floor((v + 2^(s-1)) / 2^s)`` for s > 0 (round half up). For s <= 0 it
+       is the exact product ``v * 2^(-s)``.
+   * - ``sat_n(v)``
+     - Clamps v to [-2^(n-1), 2^(n-1) - 1].
+   * - ``rnd15(acc)``
+     - ``sat_16(rnd(acc, 15))``
+   * - ``mulinv(t, INV)``
+     - ``sat_16(rnd(t * INV, 11))``
+   * - complex values
+     - Rounding and saturation act on I and Q separately. ``conj`` negates Q.
+       Complex products are exact. ``|z|^2 = zI^2 + zQ^2``.
+   * - ``bitlen(v)``
+     - Number of bits of a positive integer (``bitlen(1) = 1``).
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Format
+     - Notes
+   * - estimates h, symbols d
+     - Q1.15 complex
+     - as received
+   * - response B
+     - Q1.15 complex
+     - the response divided by 4
+   * - R0s, R0Ts, R1s
+     - Q1.15 complex
+     - R scaled by 2^-s, largest diagonal in [0.5, 1)
+   * - diagonal D
+     - Q1.15 real
+     - compared with the threshold T
+   * - INV
+     - unsigned Q4.11
+     - 1/sqrt(D), 0 to 32767, 0 for a dropped user
+   * - L, W, y, x
+     - Q1.15 complex
+     - factors, forward and back results
+   * - E
+     - unsigned, 48 bits
+     - sum of ``|y|^2`` over both fields
+   * - G, eg
+     - unsigned Q0.15, signed exponent
+     - gain ``g = G * 2^(eg - 15)``
+   * - chips
+     - 12-bit complex
+     - output LSB
+
+Response builder
+----------------
+
+For every user k < K, antenna a and offset u = -15 to 15::
+
+    b_ka(u) = sum over t = 0..15 of h_ka(t) * conj(c_k(u + t))     (c_k = 0 outside 0..15)
+    B_ka(u) = sat_16(rnd(b_ka(u), 2))
+
+Because the code values are units, b needs only negation, swapping and
+addition.
+
+Gram unit
+---------
+
+::
+
+    R0[k][l]  = sum over a, and u = -15..15,  of B_ka(u) * conj(B_la(u))
+    R0T[k][l] = sum over a, and u = 0..15,    of B_ka(u) * conj(B_la(u))
+    R1[k][l]  = sum over a, and u = -15..-1,  of B_ka(u) * conj(B_la(u + 16))
+    maxdiag   = max over k < K of R0[k][k]        (real)
+    s         = bitlen(maxdiag) - 15,  or 0 when maxdiag = 0
+    R0s = sat_16(rnd(R0, s)),  R0Ts = sat_16(rnd(R0T, s)),  R1s = sat_16(rnd(R1, s))
+
+R0, R0T and R1 are exact, and R0T is a partial sum of the products of R0. A
+negative s is an exact left shift, which happens only for very weak channels.
+The factor unit uses only entries with c <= r of R0s and R0Ts.
+
+Reciprocal square root
+----------------------
+
+One core serves both the diagonals and the scale. It takes X in
+[2^13, 2^15) and returns about ``2^14 / sqrt(X / 2^15)``::
+
+    TABLE[j] = min(32767, round_half_up(131072 / sqrt(j + 16.5))),  j = 0..47
+    Y0 = TABLE[(X >> 9) - 16]
+    P  = (Y0 * Y0) >> 15
+    Q  = (X * P) >> 13
+    Y  = min(32767, (Y0 * (98304 - Q)) >> 16)
+
+All shifts are floors. TABLE holds 32268 at j = 0 and 16448 at j = 47. The
+model computes it in integers, and the RTL holds it as a constant table.
+
+A value ``v = V * 2^p`` (V > 0) is normalized before the core::
+
+    n = bitlen(V),  k = ceil((n + p) / 2)      (k can be negative)
+    X = V * 2^(p - 2k + 15)                     (floor when a right shift)
+    rsqrt(v) = Y * 2^(-14 - k)
+
+The reciprocal of a diagonal D, which the drop rule below keeps at 129 or
+more, uses V = D and p = -15::
+
+    INV = min(32767, rnd(Y, 3 + k))             (a left shift when 3 + k < 0)
+
+INV would saturate for D below 128 (2^-8 of full scale), which the drop rule
+below excludes. Over all D from 129 to 32767, INV is within 0.05% of the exact
+reciprocal.
+
+Factor
+------
+
+The factor runs over block rows i = 0 to 21 with every user undropped at the
+start. For i >= 1 it first forms W(i) for r < K and j < K::
+
+    acc       = R1s[r][j] * 2^15 - sum over m < j of W(i)[r][m] * conj(L(i-1)[j][m])
+    W(i)[r][j] = mulinv(rnd15(acc), INV(i-1)[j])
+
+Then, for each column j < K in ascending order, with R0x = R0Ts in row 0 and
+R0s in every later row::
+
+    acc = R0x[j][j] * 2^15
+          - (i >= 1:  sum over m < K of |W(i)[j][m]|^2)
+          - sum over m < j of |L(i)[j][m]|^2
+    D   = I part of rnd15(acc)
+
+    if j is dropped, or D <= T, or D <= 128:   INV(i)[j] = 0 and j is dropped
+    else:                                       INV(i)[j] = INV of D
+
+    for r = j+1 .. K-1:
+        acc = R0x[r][j] * 2^15
+              - (i >= 1:  sum over m < K of W(i)[r][m] * conj(W(i)[j][m]))
+              - sum over m < j of L(i)[r][m] * conj(L(i)[j][m])
+        L(i)[r][j] = mulinv(rnd15(acc), INV(i)[j])
+
+The compares are between the signed D and the unsigned 16-bit T as integers,
+so a D of 0 or below always drops, even with T = 0. A user dropped in row i
+keeps the INV of the rows before i. Its column in L and W is 0 from row i on
+because its INV is 0. The entries in its own row are still formed normally.
+They reach no output, because every use multiplies them by a result of that
+user, which is 0.
+
+Because row 0 starts from R0T, which is at most R0, the Schur complements of
+the block rows never shrink in exact arithmetic, and neither does any
+diagonal D. A user that passes row 0 can therefore fail a later row only
+through rounding, by a few LSB.
+
+Forward solve and energy
+------------------------
+
+For each field f independently, i = 0 to 21, k = 0 to K-1, with the drop mask
+of the whole slot (final after the factor)::
+
+    acc = (k dropped:  0,  else d_f(i,k) * 2^15)
+          - (i >= 1:  sum over m < K of W(i)[k][m] * y(i-1,m))
+          - sum over m < k of L(i)[k][m] * y(i,m)
+    y(i,k) = mulinv(rnd15(acc), INV(i)[k])
+    E     += |y(i,k)|^2                          (both fields into one E)
+
+The solve saturation flag (STATUS.SAT) is set when any sat_16 of rnd15 or
+mulinv clips in the forward solve or in back substitution. Clipping in the
+factor and in the spreader does not set it.
+
+Scale
+-----
+
+::
+
+    E = 0:   G = 0, eg = 0
+    else:    Y, k = rsqrt of E * 2^(s - 25)
+             G  = rnd(A * Y, 15)                 (0 to 32766, never clamped)
+             eg = 16 - k
+    eb = min(eg, 0),  ec = max(eg, 0)
+
+A is TX_AMPLITUDE. The negative part of the exponent (eb) is applied in back
+substitution and the positive part (ec) in the output rounding of the
+spreader, so that x keeps its scale when g is large. Because E is below 2^40
+and s is at most 24, eg is never below -4. With every user dropped,
+E is 0 and every chip of the slot is 0.
+
+Back substitution
+-----------------
+
+For each field, i = 21 down to 0, k = K-1 down to 0::
+
+    acc = rnd(y(i,k) * G, 1 - eb)                (a right shift by 1 to 5)
+          - (i <= 20:  sum over r < K of conj(W(i+1)[r][k]) * x(i+1,r))
+          - sum over r = k+1..K-1 of conj(L(i)[r][k]) * x(i,r)
+    x(i,k) = mulinv(rnd15(acc), INV(i)[k])
+
+x is held one bit below ``G * x_norm``, where ``x_norm`` is the solution
+at unit gain, so that a weak user beside strong ones does not clip x. The
+spreader takes the bit back in its output rounding.
+
+Spreader
+--------
+
+For chip c = 0 to 863 and antenna a, with ``t1 = c`` and ``t2 = c - 496``::
+
+    acc = sum over fields f with t_f >= 0, symbols n = 0..21 with |t_f - 16n| <= 15,
+          and users k < K, of conj(B_ka(t_f - 16n)) * x_f(n,k)
+    chip(c, a) = sat_12(rnd(acc, 18 - ec))       (a left shift when 18 - ec < 0)
+
+The pre-cursor chips of each field (t_f < 0) are not sent. Field 1 is sent on
+chips 0 to 351 and field 2 on chips 496 to 847. Chips 352 to 495 and 848 to 863
+are 0 and are still presented with chip_valid. After the channel, the handset
+receives each field for 15 chips longer. The slot carries a total energy of
+about (2A)^2 output LSB^2 (2^30 for A = 0x4000).
+
+
+Accuracy and range
+==================
+
+``model/accuracy.py`` compares the bit-true chips with an exact
+floating-point zero-forcing precoder built from the same estimates, with the
+same truncated first block row and the same unsent pre-cursors, and scaled to
+the same energy. Both are passed through the channel (the handset of user k
+receives the sum over antennas of ``h_ka`` convolved with the chips of antenna
+a) and despread with ``c_k``. The error vector magnitude (EVM) is taken against
+the symbols times the common gain, fitted over all symbols. Channels have 16
+taps with an exponential power profile (decay 4 chips), codes are Walsh rows
+under a common scrambling sequence, symbols are QPSK at ±0x1000 per
+component, A is 0x4000 and T is 0x0100. Per-antenna energy is the sum of
+``|h(t)|^2`` over the 16 taps, with a full-scale component equal to 1. You can
+rerun the study with ``python3 model/accuracy.py`` (about 10 s on four
+threads).
+
+.. list-table:: EVM at -6 dB per-antenna energy, equal users, worst of four channel sets
+   :header-rows: 1
+
+   * - K
+     - Floating point
+     - Fixed point
+     - Fixed point, symbol 0 of each field
+   * - 1
+     - below -300 dB
+     - -63.2 dB
+     - -63.5 dB
+   * - 4
+     - below -300 dB
+     - -64.7 dB
+     - -64.5 dB
+   * - 8
+     - below -300 dB
+     - -66.0 dB
+     - -66.5 dB
+
+The fixed-point EVM of the block lies between -63 dB (K = 1) and -66 dB
+(K = 8). It is set by the quantization of x, which is held one bit below
+full scale, and it is worst for a single user, whose x uses the fewest bits.
+The floating-point precoder is exact, symbol 0 included, which confirms that
+the truncated first block row matches the unsent pre-cursors. The late_path
+case (one path at a delay of 15 chips, where symbol 0 reaches the handset
+through a single chip) gives -65 dB over all symbols and -52 dB on symbol 0.
+
+No value saturates anywhere, and the fixed-point EVM stays at -50 dB or
+better, for per-antenna energies from -42 dB to +3 dB (K = 1, 4 and 8, four
+channel sets per 3 dB step). Above +3 dB the response B saturates (the b shift
+of 2), and at +6 dB some channel sets of K = 8 drop to -44 dB. Below -42 dB the
+quantization of B dominates (-40 dB at -54 dB for K = 8). The reciprocal format
+and the chip shift never saturate inside this range. With K = 8, +3 dB and
+QPSK at ±0x2800 the gain exponent eg is -1, and the EVM is still -66 dB.
+
+The range applies to users of about equal energy. Back substitution holds x
+one bit below ``G * x_norm``, with G between A/2 and A, where ``x_norm``
+grows as 1/D for a weak user. With A = 0x4000 and QPSK at ±0x1000, no value
+saturates when the users' channel energies lie within 9 dB of each other. At
+12 dB the forward results y of the weakest users clip in some sets of K = 8
+(EVM -52 dB, STATUS.SAT set), and at 15 dB the EVM falls to -27 dB. y scales
+with the symbols and not with A, so only a lower symbol level widens this
+range. The drop threshold T does not protect against this, because it
+compares D with full scale and not with the strongest user. In the late_path
+case the first chip of each field clips unless A is lowered to 0x1000.
+
+
+Memories
+========
+
+All seven memories are single-port IHP macros (``RM_IHPSG13_1P_*_c2_bm_bist``)
+behind the wrapper ``jtp_sram``. The wrapper registers the request beside the
+macro and captures the read data in a register beside its pins, so a request
+in cycle t gives read data in cycle t + 3. The request registers load only on
+a request and the capture register only two cycles after a read, so read data
+hold until the next read and both sit behind clock gates in the wrapper. Writes are whole words (A_BM tied high), A_DLY is tied high and the
+BIST inputs are tied low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 35 35
+
+   * - Instances
+     - Macro
+     - Holds
+     - Owner
+   * - u_est0, u_est1
+     - 512x64
+     - estimates of bank 0 and 1
+     - the bank's slot: intake writes, response builder reads
+   * - u_resp0, u_resp1
+     - 1024x64
+     - responses B of bank 0 and 1
+     - the bank's slot: response builder writes, Gram reads, spreader reads on air
+   * - u_sym0, u_sym1
+     - 256x64
+     - d, then y, then x in place, and R0s, R0Ts, R1s
+     - the bank's slot: intake, Gram and solve write, factor, solve and spreader read
+   * - u_factor
+     - 1024x64
+     - L, INV and W of 22 block rows
+     - the processing slot only
+
+A bank b is EST[b], RESP[b] and SYM[b] with the slot set of that bank. It
+belongs to one slot from the cycle an intake takes it until the slot is
+discarded or its air time ends, and no other unit touches it in that time.
+A new intake needs a bank that is wholly free. The two 1024x64 macros for B are
+needed because the spreader reads B of the slot on air for 80% of the port
+cycles while the Gram reads B of the next slot. The factors fill one 1024x64
+exactly (22 x 16 + 21 x 32 words).
+
+Word layouts
+------------
+
+Every complex 16-bit value is packed as {Q[31:16], I[15:0]} in a 32-bit field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Memory
+     - Address
+     - Content
+   * - EST
+     - ``user*64 + antenna*8 + p``
+     - [31:0] tap 2p, [63:32] tap 2p+1 (the stream word index)
+   * - RESP
+     - ``pair*256 + antenna*32 + m``
+     - B at u = m - 15 (m = 0..30). [31:0] user 2*pair, [63:32] user 2*pair+1.
+       m = 31 is unused.
+   * - SYM
+     - ``n*8 + k`` (0 to 175)
+     - [31:0] field 1, [63:32] field 2 of symbol n, user k (d, then y, then x)
+   * - SYM
+     - ``176 + (q >> 1)``, q = r(r+1)/2 + c
+     - R0s[r][c] for c <= r, [31:0] for even q, [63:32] for odd q (words 176 to 193)
+   * - SYM
+     - ``194 + (q >> 1)``
+     - R0Ts, the same way (words 194 to 211)
+   * - SYM
+     - ``212 + r*4 + cp``
+     - R1s row r, [31:0] column 2cp, [63:32] column 2cp+1 (words 212 to 243).
+       Words 244 to 255 are spare.
+   * - FACTOR
+     - ``16i + (q >> 1)``, q = r(r-1)/2 + m
+     - L(i)[r][m] for m < r, [31:0] for even q, [63:32] for odd q (words 0 to 13)
+   * - FACTOR
+     - ``16i + 14``, ``16i + 15``
+     - INV(i)[0..3] and INV(i)[4..7], 16 bits each, lowest index in [15:0]
+   * - FACTOR
+     - ``352 + 32(i-1) + r*4 + cp``, i = 1..21
+     - W(i) row r, [31:0] column 2cp, [63:32] column 2cp+1
+
+Fields that belong to users k >= K, RESP offset 31 and SYM words 244 to 255
+are not specified. The model writes 0 there.
+
+
+Throughput
+==========
+
+The processing of one slot, from its first accepted estimate word to READY,
+must take at most 96,000/LANES cycles and never more than the 69,120 cycles of
+a slot (675 us at 102.4 MHz). With LANES = 2 the limit is 48,000 cycles. The
+budget for K = 8, with both streams offered at full rate, is 45,000 cycles,
+control included, which leaves 6% of the limit. The RTL takes 31,836 cycles,
+34% under the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Phase
+     - Budget
+     - RTL
+     - Basis (K = 8)
+   * - Intake
+     - 600
+     - 515
+     - 512 estimate words at one a cycle. The 352 symbol words arrive in parallel.
+   * - Response
+     - 2,100
+     - 2,056
+     - 1,024 words, one every two cycles (the two users of a pair share one
+       delay line)
+   * - Gram
+     - 9,800
+     - 9,917
+     - a diagonal pass of about 1,000 cycles for s, then 16,608 complex MACs
+       (R0 lower triangle 8,928, R1 7,680) with two accumulators per lane.
+       R0T is taken from the products of R0 and needs no MACs of its own.
+   * - Factor
+     - 24,000
+     - 14,153
+     - 14,560 operations, and 176 diagonals in series
+   * - Solve
+     - 7,000
+     - 5,191
+     - 8,544 MACs and reciprocal products, one field per lane
+   * - Control
+     - 1,500
+     - 4
+     - phase hand-overs
+   * - Total
+     - 45,000
+     - 31,836
+     - FIGURE slot_cycles of the testbench's workload run
+
+The RTL column counts cycles from start to done of each unit in the unit
+simulations, and the total is the testbench's figure from the first accepted
+estimate word to chip_slot_ready.
+
+Lanes
+-----
+
+``LANES`` is a parameter of the top and sets the number of complex MAC lanes.
+The Gram, factor and solve schedules are written for two lanes, one for each
+data field, so the RTL takes ``LANES = 2`` only and stops elaboration for any
+other value. Two lanes is also the count nearest the planned size: the first
+synthesis gave 59,379 cells at two lanes (49,033 after the lanes moved to three
+real multiplies), against about 32,000 planned, because the kit has no
+full-adder cell and each 16x16 multiplier takes about 920 cells. A third lane
+would add about 6,300 cells and would need a schedule that splits the factor
+rows three ways.
+
+The 176 diagonals pace the factor. Each reciprocal must be usable within 13
+cycles of the FACTOR read request for the last operand of its diagonal, the 3
+cycles of the memory read included. The RTL splits them as read 3, multiply
+2, accumulate 1, round and normalize 1, table 1, Newton step 4 and
+denormalize 1, and the factor sequencer takes the reciprocal straight from the
+denormalize stage. An assertion in the RTL holds this count in every run.
+
+The register SLOT_CYCLES reports the figure of the last slot.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 9.765625 ns (102.4 MHz)
+     - everything but the register-port front end
+   * - ``reg_clk``
+     - 40 ns, asynchronous to clk
+     - register-port front end
+
+The register port is the only crossing. Its request and acknowledge each pass
+a two-stage synchronizer (``jtp_sync2``), and address and data are held stable
+by the four-phase protocol. Each domain has an asynchronous active-low reset
+(``rst_n``, ``reg_rst_n``) that asserts at once and releases through a
+two-flop reset synchronizer (``jtp_reset_sync``). Every register has an
+asynchronous reset from its own synchronized reset, except pure datapath
+pipeline registers. What a reset of each domain does at the ports is given in
+*jtp interface*.
+
+There are two modes. In ``func`` both clocks run at their own rates. In
+``shift`` scan_en and test_mode are 1, both clocks run at 25 MHz, test_mode
+selects the raw resets in place of the synchronized ones, and scan_en opens
+every clock gate through its test enable. Scan is full on eight balanced
+chains stitched by location, with a lockup latch wherever a chain passes from
+one clock tree to the other. In the RTL, scan_in is unused and scan_out is
+tied to 0, and the flow inserts the chains.
+
+Port budgets
+------------
+
+External delays are counted from the mean clock arrival at the port
+registers. With 0.3 ns of setup uncertainty this leaves the following time
+inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External
+     - Inside the block
+   * - est_*
+     - 3.9 ns each way
+     - 5.57 ns
+   * - sym_*
+     - 4.9 ns each way
+     - 4.57 ns
+   * - fe_* (in)
+     - 3.9 ns
+     - 5.57 ns
+   * - chip_* (out)
+     - 5.3 ns
+     - 4.17 ns
+   * - reg_* on reg_clk
+     - 18 ns each way
+     - 21.7 ns
+   * - all ports in shift
+     - 25% of 40 ns
+     - 29.7 ns
+
+Every input is driven by ``sg13g2_buf_4`` and every output drives 10 fF.
+
+
+Clocking
+========
+
+The core clock tree has gates (``jtp_clock_gate``, a latch-based
+``sg13g2_slgcp_1`` with test enable) at the roots of the lane and factor
+tree, the Gram tree, the response-builder tree and the spreader tree. Each
+gate is enabled while its phase runs and one cycle before the start pulse, so
+the first edge of the phase reaches its flops. The block idles through uplink
+slots and guard periods, and the idle power limit (15% of full-load power) is
+met by these gates. At least 90% of the core flops must sit behind a gate.
+Below the roots, the request and capture registers of the SRAM wrappers, the
+register file, the slot controller's parameter copies and the intake sit
+behind gates of their own, enabled by their load conditions. The synthesized
+netlist has 98.6% of the core flops behind a gate.
+
+The tree must meet these targets over every sink of clk, SRAM clock pins
+included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+   * - insertion delay
+     - at most 2.7 ns
+   * - skew
+     - at most 0.6 ns
+
+The enable of a root gate is launched by a flop at a leaf of the tree and
+captured at the gate, near the root. With the gate's clock pin at about 0.5 ns
+of insertion and the launching flop at up to 2.7 ns, the path loses up to
+2.2 ns of the 9.77 ns period, and 0.3 ns goes to uncertainty. About 7.2 ns
+remain for clock to output, the wire and the setup of the gate, so each enable
+comes straight from a flop in ``jtp_control`` with no logic after it. The
+gates are placed at the tree roots in the middle column, so their enable wires
+stay short.
+
+SRAM read paths set the other tight margin. At the slow corner the macros
+give data 7.3 ns (1024x64), 6.4 ns (512x64) and 5.2 ns (256x64) after their
+clock. With 5% derate and 0.3 ns of uncertainty, the 1024x64 leaves
+9.77 - 0.3 - 1.05 x 7.3 = 1.80 ns for the wire to the capture register and its
+setup, so the capture register sits beside the pins with no logic before it.
+Macro input hold is about 1.0 ns on A_DIN and A_BM and 0.85 ns on A_ADDR at the
+slow corner, and 0.4 ns at the fast corner. The first placement read about
+-0.8 ns of hold at these pins before repair and +0.7 ns of setup to spare on
+every path, so the launch registers stay on the rising edge and hold repair
+adds delay cells at both corners. A falling-edge launch would have given the
+hold at the cost of half a period of setup on the request paths, which the
+routed figures did not call for: the routed block holds +0.067 ns at the fast
+corner with the delay cells (run 9).
+
+
+Floorplan
+=========
+
+The block is a rectangle 1.4 times wider east to west than it is high. The
+seven single-port SRAMs stand in two columns along the west and east edges, and
+the logic fills the middle column and the channels that the SRAMs' pin edges
+face. Every SRAM has all its signal pins on one long edge (the bottom edge in
+R0), so each one is turned to face logic, never another macro's back or the die
+edge.
+
+.. image:: layout.png
+
+The figures below are those of the first placement of the full RTL (run 0, the first placement record). They follow
+the netlist: the floorplan stage reads the cell area from the synthesized
+netlist and recomputes every size, so you only change the settings in
+``flow/settings.tcl`` when a rule changes, never when the netlist grows.
+
+Die and core
+------------
+
+The core is sized for a utilization of 53% at the floorplan, counting the
+macros and the synthesized standard cells with every flop at the area of its
+scan twin. The core lies exactly 10 um inside the die on every side.
+
+=====================================  ===================================
+Quantity                               First placement
+=====================================  ===================================
+Macro area (7 SRAMs)                   1,278,404 um2
+Standard cells, scanned                985,210 um2
+Core area, (macros + cells) / 0.53     4,270,854 um2
+Core                                   2450.88 x 1742.58 um
+Die                                    2470.88 x 1762.58 um (1.402 : 1)
+Utilization at the floorplan           53.00%
+Utilization after placement            54.15%
+=====================================  ===================================
+
+At RTL freeze (run 12, 48,901 synthesized cells) the same rule gives a core of
+2393.28 x 1701.00 um and a die of 2413.28 x 1721.00 um (4,153,255 um2, 1.402 : 1).
+
+The flow solves (w - 20)(h - 20) = A with w = 1.4 h for the die, where A is the
+core area, and then rounds the core height to whole rows (3.78 um) and the
+width to whole sites (0.48 um). The row and site grid counts from the origin,
+so the core's lower left corner is put on the first grid point at or beyond
+10 um, and the die is drawn 10 um outside the core.
+
+Macro columns
+-------------
+
+Both columns are as wide as the SRAMs (784.48 um) and sit flush with the west
+and east core edges, the top macro of each flush with the top edge and the
+bottom macro flush with the bottom edge. Each macro has a 10 um halo on its
+inner sides, where the rows are cut, so no cell is placed there. Channels that
+hold logic get no placement blockage.
+
+===========  =======  ===========  ==============  ========================
+Instance     Macro    Orientation  Place           Pins face
+===========  =======  ===========  ==============  ========================
+u_est0       512x64   R0           north-west      south, estimate channel
+u_est1       512x64   MX           below u_est0    north, estimate channel
+u_sym0       256x64   R0           above u_sym1    south, symbol channel
+u_sym1       256x64   MX           south-west      north, symbol channel
+u_factor     1024x64  R0           north-east      south, factor band
+u_resp0      1024x64  R0           above u_resp1   south, response channel
+u_resp1      1024x64  MX           south-east      north, response channel
+===========  =======  ===========  ==============  ========================
+
+The west column holds 2 x 191.34 + 2 x 118.78 = 620.24 um of macro. The
+estimate channel and the symbol channel are each 100 um high, which leaves
+80 um of rows between the halos. That holds the launch and capture registers
+of two 64-bit macros and their hold cells: the estimate channel is 41% full
+after placement, before hold repair. The rest of the column, 1742.58 - 820.24
+= 922.34 um, lies between u_est1 and u_sym0 and holds the intake, the response
+builder and the west pins.
+
+The east column holds 3 x 336.46 = 1009.38 um of macro. Its free height,
+1742.58 - 1009.38 = 733.20 um, is split in the ratio 340 : 265 between the
+response channel and the factor band. The response channel is rounded down to
+whole rows and gets 412.02 um, because it holds the spreader's capture and
+output registers and the east pins, while the spreader's multipliers sit at its
+mouth in the middle column. It is 41% full after placement. The factor band
+gets the remaining 321.18 um, is 28% full and opens west to the lanes. The
+middle column is 2450.88 - 2 x 794.48 = 861.92 um wide.
+
+Pins
+----
+
+Pins stand only where no macro backs onto the edge, so that every port reaches
+logic without crossing a macro. Signal pins are on Metal3 on the west and east
+edges and on Metal2 on the north edge. No pin is on the south edge.
+
+=====  =======================================  ==============================================
+Edge   Ports                                    Span
+=====  =======================================  ==============================================
+West   est_* (upper half), sym_* (lower half)   between u_est1 and u_sym0, inside the halos
+East   chip_*, fe_*                             the response channel, inside the halos
+North  reg_*, clk, rst_n, test_mode, scan_*     the middle column, inside the halos
+=====  =======================================  ==============================================
+
+The scan pins are kept in pairs (scan_in[i] beside scan_out[i]) in order from
+west to east, which matches the order of the chains.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, Metal5 straps over the rows and
+over each macro, and TopMetal1 straps over the whole block, which are the
+block's VDD and VSS pins. TopMetal2 is left to the chip. Static IR drop must stay at most 2% on each rail.
+
+==========  ===========  ==========  ==========  ===========================================
+Layer       Direction    Width (um)  Pitch (um)  Purpose
+==========  ===========  ==========  ==========  ===========================================
+Metal1      east-west    0.44        3.78        rails, joined to TopMetal1 by via stacks
+Metal5      east-west    1.4         52.92       straps over the rows, centred on a row
+Metal5      east-west    1.8         30          straps over each SRAM
+TopMetal1   north-south  4.0         75.6        block supply pins, joined to Metal5
+==========  ===========  ==========  ==========  ===========================================
+
+The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) run north-south on Metal4,
+and the Metal5 straps over each macro cross them. VDDARRAY! is joined to VDD.
+The periphery pins of VDD! cover only the 38.8 um next to the pin edge, and the
+30 um pitch puts at least one VDD strap over that band in either orientation.
+The Metal5 straps over the rows are 1.4 um wide and centred between two rails,
+because a strap over a rail, or a wider one, leaves the rails beside it no room
+for their via stacks. The macro grid's halo is 5 um, inside the 10 um row cut,
+so the first rail beside a macro keeps its vias.
+
+Signals route on Metal2 to Metal5, with Metal1 for pin access. Over a macro
+only Metal5 is free, so buses cross the columns east to west only.
+
+Scan
+----
+
+After the floorplan every flop is replaced by its scan twin under the same
+name (sg13g2_dfrbpq_1 by sg13g2_sdfrbpq_1, and so on), with its scan enable on
+scan_en. After a first global placement the flops are split by x into eight
+slabs of equal count, one chain each. A chain runs down the west half of its
+slab and up the east half in bands of two rows, with the reg_clk flops first.
+A lockup latch (sg13g2_dllrq_1, RESET_B tied high, transparent while the
+launching clock is low) joins the two clock trees, and no chain ends on the
+first stage of a synchronizer. The first placement has eight chains of 976 or
+977 flops (7,813 in all) and two lockup latches. The chain order is written to
+``build/place/chains.txt``, one element a line (chain, position, kind, clock,
+name), for the floorplan check and the scan shift simulation.
+
+Placement results
+-----------------
+
+The first placement of the full RTL gave these figures at the slow corner,
+with ideal clocks, the functional constraints, 5% derate and 0.3 ns of setup
+uncertainty. The wire estimates use the platform's layer resistance and
+capacitance, since the fit to this block's extraction does not exist yet, so
+the slack is an estimate.
+
+===============================  ==============================================
+Figure                           First placement
+===============================  ==============================================
+Cells placed                     66,287 (59,379 synthesized, 7,813 flops)
+Worst setup slack, clk           +0.696 ns (spreader product, then lane 0)
+Total negative slack             0
+Global route, average use        14.1%, no overflow after repair
+Tightest area                    117% beside the west end of u_sym0
+===============================  ==============================================
+
+The tightest area lies in the die margin beside the west end of u_sym0. Wires
+from the west half of the symbol channel run north there to the intake,
+because the margin is the only place west of the macro that is free below
+Metal5. If detailed routing crowds there, add a partial blockage at the west
+end of the channel, so that its registers move east towards the mouth.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py``, which holds the
+placed design and the flow's settings to these rules: utilization at the
+floorplan (53 +- 1%), the outline, macro orientations, corners and channels,
+halos and blockages, pin sides and layers, Metal5 straps over each macro, the
+supply pin layer, nothing on TopMetal2, and eight chains that differ by at most
+one flop, cover every flop and change clock trees only through a lockup latch.
+
+
+Flow bring-up
+=============
+
+The technology set-up is written at build time by ``flow/tech_setup.tcl`` from the installed kit. It only
+removes or restricts: the don't-use, clock-cell, hold-cell and tie lists, and the layer limits (signals on
+Metal1 to Metal5, supply on Metal5 and TopMetal1, TopMetal2 left free). The wire models and stage margins
+below were fitted to this block.
+
+Layer RC
+--------
+
+The placement, clock-tree and global-route stages estimate wires from
+``flow/layer_rc.tcl``. The flow stops if that file is missing. It is
+generated, and its first line names the script and the run that made it. The
+values are fitted to this block's own extraction: the routed DEF of run 9 and
+the sign-off's slow-corner SPEF of it, which carries 1.12 times the nominal
+capacitance.
+
+===========  ============  ============  ===========================================
+Wire         R             C             Used by
+===========  ============  ============  ===========================================
+Metal2       0.462 ohm/um  0.162 fF/um   global-route estimate, per routed um
+Metal3       0.454 ohm/um  0.168 fF/um   global-route estimate, per routed um
+Metal4       0.425 ohm/um  0.168 fF/um   global-route estimate, per routed um
+Metal5       0.450 ohm/um  0.163 fF/um   global-route estimate, per routed um
+Signal       1.370 ohm/um  0.173 fF/um   placement estimate, vias between layers in R
+Clock        2.063 ohm/um  0.139 fF/um   placement estimate, vias between layers in R
+Via1 to 4    20 ohm                      every estimate, per cut, as in the LEF
+TopVia1      4 ohm                       every estimate, per cut, as in the LEF
+===========  ============  ============  ===========================================
+
+Only nets of 100 um or more are fitted, and the values are scaled so that
+the median net is estimated exactly. One set of values serves both corners,
+so the fast corner is estimated with 27% more wire capacitance than the
+sign-off extracts there. The hold margins carry that.
+
+To refit after a layout changes much, sign the routed layout off, then run
+``make rc-fit RC_RUN="run N"``. It writes ``flow/layer_rc.tcl`` and a report
+in ``build/rc/fit``. The stage stamps include the table, so every stage from
+the floorplan on runs again when it changes.
+
+Stage margins
+-------------
+
+Each stage repairs to a setup and a hold margin, set in ``flow/settings.tcl``.
+A margin is the most by which the stage's own estimate read better than the
+extraction, over the worst 200 endpoints of the estimate and the worst 200
+after extraction, on runs 9 and 10 and two check runs, rounded up to 10 ps.
+Setup is timed at the slow corner and hold at the fast one.
+
+===============  =========  ========  =============================================================
+Stage            Setup      Hold      What sets it
+===============  =========  ========  =============================================================
+Placement        1.01 ns    0.30 ns   lane sums whose nets run round the SRAMs; scan inputs at SRAMs
+Clock tree       0.92 ns    0.29 ns   the same lane sums; SRAM address inputs
+Global routing   0.31 ns    0.23 ns   one SRAM write-data register; SRAM address inputs
+===============  =========  ========  =============================================================
+
+Placement repairs no timing, so its margins only appear in its report line.
+The placement estimate cannot see a net that runs round an SRAM (1,595 um
+routed against 712 um estimated for the worst one), which is why the first two
+setup margins are large.
+
+Correlation
+-----------
+
+``make correlation`` measures both targets on the layout in ``build/route``
+and ``build/final`` with the sign-off's SPEFs, and ``make correlation-bad``
+shows that each check fails on a bad input. Override ``RC_GLOBAL_DB``,
+``RC_ROUTED_DB``, ``RC_ROUTED_DEF``, ``RC_SLOW_SPEF`` and ``RC_FAST_SPEF`` to
+measure another layout.
+
+================================================  ==========  ========================  =======
+Target                                            Platform    Fitted                    Result
+================================================  ==========  ========================  =======
+Net capacitance within 10%, nets over 100 um      29.6%       44.0 to 45.0%             miss
+Worst 200 endpoints within the setup margin       48 below    none below                met
+================================================  ==========  ========================  =======
+
+The platform column is run 9 with the platform's values and the old 0.05 ns
+margin. The fitted column covers runs 9 and 10 and check runs 1 to 3
+(``runs/07_layer_rc_fit.rst``). The capacitance target cannot be met by any
+value per layer on this block, because the extracted capacitance per um
+spreads from 0.124 to 0.214 fF/um with the coupling to neighbouring nets. It
+stays open.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit "Hold x one bit below y*G in place of three"
+(76115e1). The clean rebuild of run 12 passed every check of the sign-off
+command on it, with coverage of 99.2% of lines and 97.8% of branches and 29 of
+30 mutants caught. From then on an RTL
+change needs a reason from a report, a review or a failing test, and the
+change and its reason go into the run records.
+
+
+Test vectors and model use
+==========================
+
+``model/gen_cases.py`` writes the vectors in ``tests/cases`` from the model,
+with fixed seeds, so that two runs give identical files. Each case has five
+files (``.par``, ``.est``, ``.sym``, ``.chip``, ``.res``) that the testbench
+reads with ``$readmemh``. The fifth line of ``.res`` is the solve saturation
+flag. Unless the table says otherwise, a case has a per-antenna energy of
+-6 dB, QPSK at ±0x1000, A = 0x4000 and T = 0x0400. The generator checks that
+each case still does what the table says (drop mask, s, ec, eg, the rails of B
+and the saturation flag) and exits with an error when one does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 40 38
+
+   * - Case
+     - K
+     - Settings
+     - Purpose
+   * - one_user
+     - 1
+     - paths at delays 0, 4 and 9
+     - a single user, whole slot and handset check
+   * - eight_users
+     - 8
+     -
+     - full load, handset check
+   * - dead_user
+     - 8
+     - all-zero estimates for user 5, T = 0
+     - the floor of 128 drops user 5
+   * - late_path
+     - 1
+     - one path at delay 15, A = 0x1000
+     - symbol 0 reaches the handset through one chip, A is lowered to avoid
+       clipping
+   * - collinear
+     - 6
+     - user 3 has the code of user 2 and 0.999 times its channel plus noise
+     - T drops user 2 or 3 (3 in the vectors)
+   * - late_drop
+     - 2
+     - one code, correlated channels, a faint path at delay 1, T = 0x125A
+     - user 1 passes row 0 and drops in row 1 at D = T, one LSB below its
+       row-0 diagonal
+   * - redrop
+     - 2
+     - user 1 has the all-ones code (CODE_1 = 0) and taps that sum to 0 on
+       every antenna, T = 0x114F
+     - the diagonal of user 1 runs 4433, 4436, 4435, 4434, 4432 and falls to
+       T in row 5, then rises to 8888, so the drop must hold for the rest of
+       the slot
+   * - amp_strong
+     - 4
+     - -3 dB
+     - chip energy does not depend on channel strength
+   * - amp_weak
+     - 4
+     - the channels of amp_strong divided by 4
+     - as amp_strong, 12 dB lower
+   * - weak
+     - 4
+     - -72 dB, QPSK at ±0x0040
+     - s = -5 and eg = 20, so the Gram scaling shifts left and the chip
+       rounding shift 18 - ec is -2
+   * - strong
+     - 8
+     - +3 dB, QPSK at ±0x2800
+     - eg = -1, so back substitution rounds ``y * G`` by 2 bits, without
+       saturation
+   * - clip
+     - 4
+     - +9 dB
+     - B clips at both rails (7 values at 0x7FFF, 3 at 0x8000)
+   * - sat
+     - 4
+     - user 3 at -20 dB, 14 dB below the others, T = 0
+     - y and x of user 3 clip and set STATUS.SAT
+   * - cancel
+     - 2
+     - user 0 with paths at delays 0 and 15 (half the energy), user 1 at
+       -22 dB with the code of user 0 delayed by one chip, symbols R x (peak
+       component 0x7000) with QPSK in x for user 0 and 0 for user 1,
+       A = 0x6000, T = 0
+     - in every block row but the last, the first back substitution term of
+       user 1 (``y * G``) would clip alone after its reciprocal, and the W term
+       of user 0 cancels it, so nothing saturates
+   * - work0 to work3
+     - 8, 5, 3, 7
+     - slot numbers 0 to 3
+     - the sustained workload
+   * - frame_early
+     - 4
+     - 200 estimate and 100 symbol words sent
+     - early est_last and sym_last, the missing words read as zero
+   * - frame_late
+     - 3
+     -
+     - late est_last and sym_last (the testbench sends the extra words)
+   * - frame_odd
+     - 3
+     - all 192 estimate words, 67 symbol words sent
+     - early sym_last on a field-1 word, so field 2 of symbol 11, user 0 reads
+       as zero
+
+frame_early is the only case with clipped chips, and sat is the only case that
+sets the saturation flag. The late_drop and redrop cases find their seed and
+threshold by a search over the model, which the generator repeats on every
+run. R in the cancel case is the system of the slot built from R0Ts, R0s and
+R1s.
+
+To compare memory contents of the RTL with the model, run::
+
+    python3 model/jtp_model.py --case NAME --dump build/model/NAME
+
+It checks its chips against the case file and writes the images ``est``,
+``resp``, ``sym_intake`` (d), ``sym_gram`` (d, R0s, R0Ts, R1s), ``factor``,
+``sym_forward`` (y), ``sym_back`` (x) and ``chip`` in the word layouts above,
+with a ``.mask`` file beside each image that marks the specified bits, and
+``trace.txt`` with s, E, G, eg, ec, the drop mask, the saturation flag, the
+exact R0, R0T and R1, and D and INV of every row and user.
