@@ -1,0 +1,617 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of jtp."""
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+# Targets of the specification
+UTILIZATION = (0.52, 0.54)
+ASPECT_RATIO = 1.4
+ASPECT_TOLERANCE = 0.01
+CORE_MARGIN = 10.0
+MACRO_HALO = 10.0
+CHAIN_COUNT = 8
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_PIN_LAYER = "TopMetal1"
+CHIP_LAYER = "TopMetal2"
+MACROS = {
+    "u_est0": ("N", "west", "north"),
+    "u_est1": ("FS", "west", None),
+    "u_sym0": ("N", "west", None),
+    "u_sym1": ("FS", "west", "south"),
+    "u_factor": ("N", "east", "north"),
+    "u_resp0": ("N", "east", None),
+    "u_resp1": ("FS", "east", "south"),
+}
+PIN_SIDES = [
+    ("est_*", "west"), ("sym_*", "west"),
+    ("chip_*", "east"), ("fe_*", "east"),
+    ("reg_*", "north"), ("scan_*", "north"),
+    ("clk", "north"), ("rst_n", "north"), ("test_mode", "north"),
+]
+BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"^sg13g2_inv_")
+TIE = re.compile(r"^sg13g2_tie")
+FLOP = re.compile(r"^sg13g2_s?df")
+SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+LATCH = re.compile(r"^sg13g2_dl[hl]")
+
+
+class InputError(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+
+
+# LEF: sizes, classes, pin directions and signal pin boxes
+def read_lef(path, masters):
+    text = read_text(path)
+    for site in re.finditer(r"^SITE\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
+        masters.setdefault("_sites", {})[site.group(1)] = float(site.group(3))
+    for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
+        name, body = match.group(1), match.group(2)
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+        kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
+        pins = {}
+        boxes = []
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+            direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+            use = re.search(r"USE\s+(\w+)", pin.group(2))
+            pins[pin.group(1)] = direction.group(1) if direction else "INPUT"
+            if use and use.group(1) in ("POWER", "GROUND"):
+                continue
+            for rect in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2)):
+                boxes.append(tuple(float(value) for value in rect.groups()))
+        if not size:
+            continue
+        masters[name] = {
+            "width": float(size.group(1)),
+            "height": float(size.group(2)),
+            "class": kind.group(1) if kind else "CORE",
+            "pins": pins,
+            "pin_boxes": boxes,
+        }
+
+
+# DEF: die, rows, components, pins, nets, supply shapes, blockages
+def statements(section):
+    for statement in section.split(";"):
+        words = statement.split()
+        if words and words[0] == "-":
+            yield words[1:]
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = read_text(path)
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise InputError(f"{path} has no units or die area")
+    scale = float(units.group(1))
+    design = {"path": path, "scale": scale}
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+    design["rows"] = []
+    for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in row.groups())
+        design["rows"].append((x / scale, y / scale, (x + count * step) / scale))
+    design["components"] = {}
+    for words in statements(section(text, "COMPONENTS")):
+        name, master = unescape(words[0]), words[1]
+        status = next((word for word in words if word in ("PLACED", "FIXED", "COVER", "UNPLACED")), "UNPLACED")
+        entry = {"master": master, "status": status}
+        if status != "UNPLACED":
+            index = words.index(status)
+            entry["x"] = int(words[index + 2]) / scale
+            entry["y"] = int(words[index + 3]) / scale
+            entry["orient"] = words[index + 5]
+        design["components"][name] = entry
+    design["pins"] = {}
+    for words in statements(section(text, "PINS")):
+        name = unescape(words[0])
+        entry = {"layers": [], "use": "SIGNAL", "boxes": []}
+        for index, word in enumerate(words):
+            if word == "USE":
+                entry["use"] = words[index + 1]
+            if word == "DIRECTION":
+                entry["direction"] = words[index + 1]
+            if word == "LAYER":
+                entry["layers"].append(words[index + 1])
+                entry["boxes"].append(tuple(int(words[index + offset]) / scale for offset in (3, 4, 7, 8)))
+            if word in ("PLACED", "FIXED"):
+                entry["place"] = (int(words[index + 2]) / scale, int(words[index + 3]) / scale)
+        design["pins"][name] = entry
+    design["nets"] = {}
+    for words in statements(section(text, "NETS")):
+        name = unescape(words[0])
+        terms = []
+        index = 1
+        while index + 3 < len(words) and words[index] == "(":
+            terms.append((unescape(words[index + 1]), unescape(words[index + 2])))
+            index += 4
+        design["nets"][name] = terms
+    design["supply"] = collections.defaultdict(list)
+    special = section(text, "SPECIALNETS")
+    for words in statements(special):
+        net = words[0]
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED") and index + 2 < len(words):
+                layer, width = words[index + 1], words[index + 2]
+                points = []
+                cursor = index + 3
+                while cursor < len(words) and words[cursor] != "NEW":
+                    if words[cursor] == "(":
+                        points.append(words[cursor + 1:cursor + 3])
+                        cursor += 4
+                    else:
+                        cursor += 1
+                design["supply"][net].append((layer, int(width) / scale, points))
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\w+)", special))
+    design["routed_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", section(text, "NETS")))
+    design["blockages"] = []
+    for words in statements(section(text, "BLOCKAGES")):
+        if words[0] != "PLACEMENT":
+            continue
+        kind = "hard"
+        if "+" in words and "SOFT" in words:
+            kind = "soft"
+        if "PARTIAL" in words:
+            kind = "partial"
+        numbers = [int(word) / scale for word in words if re.fullmatch(r"-?\d+", word)]
+        design["blockages"].append((kind, tuple(numbers[-4:])))
+    return design
+
+
+# Tcl settings: plain "set name value" lines
+def read_settings(path):
+    values = {}
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", read_text(path), re.M):
+        values[match.group(1)] = match.group(2).strip("{}")
+    return values
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, good, name, detail):
+        print(f"{'PASS' if good else 'FAIL'}  {name}: {detail}", flush=True)
+        if not good:
+            self.failures += 1
+
+
+def box_of(component, master):
+    x, y = component["x"], component["y"]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def pin_edge(component, master):
+    """Edge of the placed macro on which its signal pins lie."""
+    boxes = master["pin_boxes"]
+    if not boxes:
+        return None
+    low = min(box[1] for box in boxes)
+    high = max(box[3] for box in boxes)
+    left = min(box[0] for box in boxes)
+    right = max(box[2] for box in boxes)
+    edges = {
+        "south": low <= 0.5 and high <= 0.5 * master["height"],
+        "north": high >= master["height"] - 0.5 and low >= 0.5 * master["height"],
+        "west": left <= 0.5 and right <= 0.5 * master["width"],
+        "east": right >= master["width"] - 0.5 and left >= 0.5 * master["width"],
+    }
+    found = [edge for edge, good in edges.items() if good]
+    if len(found) != 1:
+        return None
+    flips = {
+        "N": {}, "FS": {"south": "north", "north": "south"},
+        "FN": {"west": "east", "east": "west"},
+        "S": {"south": "north", "north": "south", "west": "east", "east": "west"},
+    }
+    if component["orient"] not in flips:
+        return None
+    return flips[component["orient"]].get(found[0], found[0])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--floorplan", default="build/floorplan/jtp.def")
+    parser.add_argument("--placed", default="build/place/jtp_placed.def")
+    parser.add_argument("--chains", default="build/place/chains.txt")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--tech", default=os.path.join(os.environ.get("TECH_DIR", "build/tech"), "tech.tcl"))
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef"))
+    args = parser.parse_args()
+    report = Report()
+
+    try:
+        print(f"check_floorplan: reading {args.lef_dir}", flush=True)
+        masters = {}
+        for name in ("sg13g2_stdcell.lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef",
+                     "RM_IHPSG13_1P_512x64_c2_bm_bist.lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"):
+            read_lef(os.path.join(args.lef_dir, name), masters)
+        print(f"check_floorplan: reading {args.floorplan}", flush=True)
+        floorplan = read_def(args.floorplan)
+        print(f"check_floorplan: reading {args.placed}", flush=True)
+        placed = read_def(args.placed)
+        settings = read_settings(args.settings)
+        tech = read_settings(args.tech)
+        chain_text = read_text(args.chains)
+        for design in (floorplan, placed):
+            unknown = {entry["master"] for entry in design["components"].values()} - set(masters)
+            if unknown:
+                raise InputError(f"{design['path']} uses cells without LEF: {sorted(unknown)[:5]}")
+            if not design["components"] or not design["rows"]:
+                raise InputError(f"{design['path']} has no components or no rows")
+    except InputError as error:
+        print(f"FAIL  input: {error}")
+        return 1
+
+    sites = masters.pop("_sites", {})
+    if "CoreSite" not in sites:
+        print("FAIL  input: no CoreSite in the cell LEF")
+        return 1
+    row_height = sites["CoreSite"]
+
+    # Settings against the targets
+    def number(name):
+        try:
+            return float(settings[name])
+        except (KeyError, ValueError):
+            return None
+    report.item(number("target_utilization") == 0.53, "settings utilization", f"target_utilization {settings.get('target_utilization')}")
+    report.item(number("aspect_ratio") == ASPECT_RATIO, "settings aspect ratio", f"aspect_ratio {settings.get('aspect_ratio')}")
+    report.item(number("core_margin") == CORE_MARGIN, "settings core margin", f"core_margin {settings.get('core_margin')}")
+    report.item(number("macro_halo") == MACRO_HALO, "settings halo", f"macro_halo {settings.get('macro_halo')}")
+    report.item(number("chain_count") == CHAIN_COUNT, "settings chains", f"chain_count {settings.get('chain_count')}")
+    signal = tech.get("tech_signal_layers", "").split()
+    good = len(signal) == 2 and all(layer in SIGNAL_LAYERS for layer in signal) and signal[1] == SIGNAL_LAYERS[-1]
+    report.item(good, "settings signal layers", f"tech_signal_layers {signal}")
+    pin_layers = [settings.get("pin_hor_layer"), settings.get("pin_ver_layer")]
+    report.item(all(layer in SIGNAL_LAYERS for layer in pin_layers), "settings pin layers", f"{pin_layers}")
+    power = tech.get("tech_power_layers", "").split()
+    report.item(bool(power) and CHIP_LAYER not in power and SUPPLY_PIN_LAYER in power, "settings supply layers", f"tech_power_layers {power}")
+
+    # Outline and utilization at the floorplan
+    die = placed["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    ratio = die_width / die_height
+    report.item(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE, "outline",
+                f"die {die_width:.2f} x {die_height:.2f} um, {ratio:.3f}:1 east to west")
+    row_box = (min(row[0] for row in placed["rows"]), min(row[1] for row in placed["rows"]),
+               max(row[2] for row in placed["rows"]), max(row[1] for row in placed["rows"]) + row_height)
+    core = (die[0] + CORE_MARGIN, die[1] + CORE_MARGIN, die[2] - CORE_MARGIN, die[3] - CORE_MARGIN)
+    good = all(abs(row_box[index] - core[index]) < 0.01 for index in range(4))
+    report.item(good, "core margin", f"rows span {row_box[0]:.2f} {row_box[1]:.2f} {row_box[2]:.2f} {row_box[3]:.2f}, "
+                f"die less {CORE_MARGIN:g} um is {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f}")
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum(masters[entry["master"]]["width"] * masters[entry["master"]]["height"]
+               for entry in floorplan["components"].values())
+    utilization = used / core_area
+    report.item(UTILIZATION[0] <= utilization <= UTILIZATION[1], "utilization at the floorplan",
+                f"{100 * utilization:.2f}% of {core_area:.0f} um2 (target 53 +- 1%)")
+    placed_used = sum(masters[entry["master"]]["width"] * masters[entry["master"]]["height"]
+                      for entry in placed["components"].values())
+    print(f"INFO  utilization after placement: {100 * placed_used / core_area:.2f}%")
+
+    # Macros: orientation, corners, channels, pin edges
+    macros = {}
+    for wrapper in MACROS:
+        found = [name for name, entry in placed["components"].items()
+                 if re.match(rf"^{wrapper}[./]", name) and masters[entry["master"]]["class"] == "BLOCK"]
+        if len(found) != 1:
+            report.item(False, f"macro {wrapper}", f"{len(found)} macros found under {wrapper}")
+            continue
+        entry = placed["components"][found[0]]
+        macros[wrapper] = (found[0], entry, box_of(entry, masters[entry["master"]]))
+    all_blocks = [box_of(entry, masters[entry["master"]]) for entry in placed["components"].values()
+                  if masters[entry["master"]]["class"] == "BLOCK" and entry["status"] != "UNPLACED"]
+    grid = 0.005
+    for wrapper, (orient, column, corner) in MACROS.items():
+        if wrapper not in macros:
+            continue
+        name, entry, box = macros[wrapper]
+        problems = []
+        if entry["orient"] != orient:
+            problems.append(f"orientation {entry['orient']}, expected {orient}")
+        if entry["status"] not in ("FIXED", "COVER"):
+            problems.append(f"status {entry['status']}")
+        if any(abs(value / grid - round(value / grid)) > 1e-6 for value in box):
+            problems.append("off the manufacturing grid")
+        if column == "west" and abs(box[0] - core[0]) > 0.001:
+            problems.append(f"west edge {box[0]:.3f}, core {core[0]:.3f}")
+        if column == "east" and abs(box[2] - core[2]) > 0.001:
+            problems.append(f"east edge {box[2]:.3f}, core {core[2]:.3f}")
+        if corner == "north" and abs(box[3] - core[3]) > 0.001:
+            problems.append(f"top {box[3]:.3f}, core {core[3]:.3f}")
+        if corner == "south" and abs(box[1] - core[1]) > 0.001:
+            problems.append(f"bottom {box[1]:.3f}, core {core[1]:.3f}")
+        if box[0] < core[0] - 0.001 or box[1] < core[1] - 0.001 or box[2] > core[2] + 0.001 or box[3] > core[3] + 0.001:
+            problems.append("outside the core")
+        if sum(1 for other in all_blocks if overlap(box, other)) > 1:
+            problems.append("overlaps another macro")
+        edge = pin_edge(entry, masters[entry["master"]])
+        facing = None
+        if edge == "south":
+            facing = (box[0], box[1] - MACRO_HALO - 20.0, box[2], box[1] - MACRO_HALO)
+        elif edge == "north":
+            facing = (box[0], box[3] + MACRO_HALO, box[2], box[3] + MACRO_HALO + 20.0)
+        if facing is None:
+            problems.append(f"pins on the {edge} edge")
+        elif facing[1] < core[1] or facing[3] > core[3]:
+            problems.append(f"pins face the die edge ({edge})")
+        elif any(overlap(facing, other) for other in all_blocks):
+            problems.append(f"pins face another macro ({edge})")
+        elif not any(row[1] >= facing[1] - row_height and row[1] < facing[3] and row[0] < facing[2] and row[2] > facing[0]
+                     for row in placed["rows"]):
+            problems.append(f"no rows in front of the pins ({edge})")
+        report.item(not problems, f"macro {wrapper}",
+                    f"{name} {entry['orient']} at {box[0]:.2f} {box[1]:.2f}, pins face {edge}"
+                    + (f"; {'; '.join(problems)}" if problems else ""))
+
+    # Channels between the macro pairs
+    channels = {}
+    for upper, lower, name, setting in (("u_est0", "u_est1", "estimate channel", "est_channel"),
+                                        ("u_sym0", "u_sym1", "symbol channel", "sym_channel"),
+                                        ("u_factor", "u_resp0", "factor band", None),
+                                        ("u_resp0", "u_resp1", "response channel", None)):
+        if upper not in macros or lower not in macros:
+            continue
+        top_box, bottom_box = macros[upper][2], macros[lower][2]
+        height = top_box[1] - bottom_box[3]
+        channels[name] = (bottom_box[0], bottom_box[3], bottom_box[2], top_box[1])
+        wanted = number(setting) if setting else None
+        good = height > 2 * MACRO_HALO and (wanted is None or abs(height - wanted) < 0.01)
+        report.item(good, name, f"{height:.2f} um between {upper} and {lower}" + (f" (setting {wanted:g})" if wanted else ""))
+
+    # Halos and blockages
+    cells = [(name, entry) for name, entry in placed["components"].items()
+             if masters[entry["master"]]["class"] != "BLOCK"]
+    for wrapper, (name, entry, box) in macros.items():
+        halo = (max(box[0] - MACRO_HALO, core[0]), max(box[1] - MACRO_HALO, core[1]),
+                min(box[2] + MACRO_HALO, core[2]), min(box[3] + MACRO_HALO, core[3]))
+        inside = [cell for cell, cell_entry in cells
+                  if cell_entry["status"] != "UNPLACED" and overlap(halo, box_of(cell_entry, masters[cell_entry["master"]]))]
+        rows = [row for row in placed["rows"] if overlap(halo, (row[0], row[1], row[2], row[1] + row_height))]
+        report.item(not inside and not rows, f"halo {wrapper}",
+                    f"{len(inside)} cells and {len(rows)} rows within {MACRO_HALO:g} um" + (f", such as {inside[0]}" if inside else ""))
+    blocking = [(kind, box, channel) for kind, box in placed["blockages"] for channel, area in channels.items()
+                if kind != "partial" and overlap(box, area)]
+    report.item(not blocking, "channel blockages",
+                f"{len(placed['blockages'])} placement blockages, {len(blocking)} full ones over channels"
+                + (f", such as {blocking[0][0]} over the {blocking[0][2]}" if blocking else ""))
+    unplaced = [name for name, entry in cells if entry["status"] == "UNPLACED"]
+    report.item(not unplaced, "placement", f"{len(cells)} cells, {len(unplaced)} unplaced")
+
+    # Pins by side and layer
+    sides = collections.Counter()
+    wrong = []
+    for name, pin in placed["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            if set(pin["layers"]) != {SUPPLY_PIN_LAYER}:
+                wrong.append(f"{name} on {sorted(set(pin['layers']))}")
+            continue
+        side = next((wanted for pattern, wanted in PIN_SIDES if re.fullmatch(pattern.replace("*", ".*"), name)), None)
+        if "place" not in pin:
+            wrong.append(f"{name} unplaced")
+            continue
+        x, y = pin["place"]
+        actual = {abs(x - die[0]) < 1.0: "west", abs(x - die[2]) < 1.0: "east",
+                  abs(y - die[3]) < 1.0: "north", abs(y - die[1]) < 1.0: "south"}.get(True)
+        if side is None or actual != side:
+            wrong.append(f"{name} on the {actual} edge, expected {side}")
+        if any(layer not in SIGNAL_LAYERS for layer in pin["layers"]):
+            wrong.append(f"{name} on {pin['layers']}")
+        for _, _, block in macros.values():
+            if actual in ("west", "east") and block[1] - MACRO_HALO < y < block[3] + MACRO_HALO \
+                    and (block[0] <= core[0] + 0.001 if actual == "west" else block[2] >= core[2] - 0.001):
+                wrong.append(f"{name} behind a macro")
+            if actual == "north" and block[0] - MACRO_HALO < x < block[2] + MACRO_HALO and block[3] >= core[3] - 0.001:
+                wrong.append(f"{name} behind a macro")
+        sides[actual] += 1
+    report.item(not wrong, "pins", f"{dict(sides)} signal pins" + (f"; {len(wrong)} wrong, such as {wrong[0]}" if wrong else ""))
+
+    # Layers
+    above = placed["routed_layers"] - set(SIGNAL_LAYERS)
+    report.item(CHIP_LAYER not in placed["special_layers"] | placed["routed_layers"] and not above,
+                "routing layers", f"supply wires on {sorted(layer for layer in placed['special_layers'] if not layer.startswith(('Via', 'via', 'TopVia')))}, "
+                f"signal wires on {sorted(placed['routed_layers']) or 'none yet'}, nothing on {CHIP_LAYER}")
+    for wrapper, (name, entry, box) in macros.items():
+        over = collections.Counter()
+        for net, shapes in placed["supply"].items():
+            for layer, width, points in shapes:
+                if layer != "Metal5" or width == 0 or len(points) < 2 or "*" in sum(points, []):
+                    continue
+                (x1, y1), (x2, y2) = [(int(a) / placed["scale"], int(b) / placed["scale"]) for a, b in points[:2]]
+                if y1 == y2 and box[1] < y1 < box[3] and min(x1, x2) < box[2] and max(x1, x2) > box[0]:
+                    over[net] += 1
+        report.item(over["VDD"] > 0 and over["VSS"] > 0, f"grid {wrapper}", f"Metal5 straps over the macro: {dict(over)}")
+
+    # Chains
+    check_chains(report, placed, masters, chain_text)
+
+    print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
+    return 1 if report.failures else 0
+
+
+def check_chains(report, design, masters, chain_text):
+    components = design["components"]
+    # Pin to net, and net to its terms
+    pin_net = {}
+    for net, terms in design["nets"].items():
+        for term in terms:
+            pin_net[term] = net
+
+    def kind(name):
+        return components[name]["master"] if name in components else ""
+
+    def output_pin(inst):
+        pins = masters[kind(inst)]["pins"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        return outputs[0] if len(outputs) == 1 else None
+
+    def reach(net, target):
+        """Whether a net reaches a pin in its own polarity, directly or through buffers and inverter pairs."""
+        seen = set()
+        pending = [(net, 0)]
+        while pending:
+            net, inverted = pending.pop()
+            if net is None or (net, inverted) in seen:
+                continue
+            seen.add((net, inverted))
+            for term in design["nets"].get(net, []):
+                if term == target and not inverted:
+                    return True
+                if term[1] != "A" or term[0] == "PIN":
+                    continue
+                cell = kind(term[0])
+                if BUFFER.match(cell) or INVERTER.match(cell):
+                    flip = 1 if INVERTER.match(cell) else 0
+                    pending.append((pin_net.get((term[0], output_pin(term[0]))), inverted ^ flip))
+        return False
+
+    def source(net):
+        """Driver of a net, looking through buffers and inverters."""
+        for _ in range(16):
+            found = driver(net)
+            if found is None or found[0] == "PIN":
+                return found
+            cell = kind(found[0])
+            if not (BUFFER.match(cell) or INVERTER.match(cell)):
+                return found
+            net = pin_net.get((found[0], "A"))
+        return None
+
+    def driver(net):
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                port = design["pins"].get(pin, {})
+                if port.get("direction") == "INPUT":
+                    return inst, pin
+            elif masters.get(kind(inst), {}).get("pins", {}).get(pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def clock_root(inst):
+        net = pin_net.get((inst, "CLK"))
+        for _ in range(64):
+            source = driver(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            cell = kind(source[0])
+            inputs = [pin for pin, direction in masters[cell]["pins"].items() if direction == "INPUT"]
+            follow = "CLK" if "CLK" in inputs else (inputs[0] if len(inputs) == 1 else None)
+            if follow is None:
+                return f"{source[0]}/{source[1]}"
+            net = pin_net.get((source[0], follow))
+        return None
+
+    flops = {name for name, entry in components.items() if FLOP.match(entry["master"])}
+    plain = sorted(name for name in flops if not SCAN_FLOP.match(components[name]["master"]))
+    latches = {name for name, entry in components.items() if LATCH.match(entry["master"])}
+
+    chains = collections.defaultdict(list)
+    for line in chain_text.splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 5:
+            report.item(False, "chain file", f"bad line: {line}")
+            return
+        chains[int(words[0])].append((int(words[1]), words[2], words[3], unescape(words[4])))
+    report.item(sorted(chains) == list(range(CHAIN_COUNT)), "chain count", f"{len(chains)} chains")
+    lengths = {}
+    listed = collections.Counter()
+    used_latches = set()
+    scan_enable = pin_net.get(("PIN", "scan_en"))
+    for chain, items in sorted(chains.items()):
+        items.sort()
+        problems = []
+        if items[0][1] != "in" or items[0][3] != f"scan_in[{chain}]":
+            problems.append("does not start at its scan_in")
+        if items[-1][1] != "out" or items[-1][3] != f"scan_out[{chain}]":
+            problems.append("does not end at its scan_out")
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        previous_clock = None
+        count = 0
+        last_flop = None
+        for position, item_kind, clock, name in items[1:]:
+            if item_kind == "out":
+                if not reach(net, ("PIN", name)):
+                    problems.append(f"{name} is not driven by the chain")
+                break
+            if name not in components:
+                problems.append(f"{name} is not in the design")
+                break
+            if item_kind == "flop":
+                count += 1
+                listed[name] += 1
+                last_flop = name
+                actual = clock_root(name)
+                if actual != clock:
+                    problems.append(f"{name} is clocked from {actual}, listed as {clock}")
+                if previous_clock is not None and actual != previous_clock:
+                    problems.append(f"{name} changes clock trees without a lockup latch")
+                if not reach(net, (name, "SCD")):
+                    problems.append(f"{name}/SCD is not on the chain")
+                if not reach(scan_enable, (name, "SCE")):
+                    problems.append(f"{name}/SCE is not on scan_en")
+                net = pin_net.get((name, "Q"))
+                previous_clock = actual
+            elif item_kind == "lockup":
+                used_latches.add(name)
+                if not LATCH.match(kind(name)):
+                    problems.append(f"{name} is no latch")
+                if not reach(net, (name, "D")):
+                    problems.append(f"{name}/D is not on the chain")
+                net = pin_net.get((name, "Q"))
+                previous_clock = None
+            else:
+                problems.append(f"unknown entry {item_kind}")
+        if last_flop is not None:
+            origin = source(pin_net.get((last_flop, "D")))
+            first_stage = origin is None or origin[0] == "PIN" or TIE.match(kind(origin[0])) or (
+                FLOP.match(kind(origin[0])) and clock_root(origin[0]) != clock_root(last_flop))
+            if first_stage:
+                problems.append(f"ends on {last_flop}, the first stage of a synchronizer")
+        lengths[chain] = count
+        report.item(not problems, f"chain {chain}", f"{count} flops" + (f"; {problems[0]}" + (f" (+{len(problems) - 1} more)" if len(problems) > 1 else "") if problems else ""))
+    spread = max(lengths.values()) - min(lengths.values()) if lengths else 0
+    report.item(bool(lengths) and spread <= 1, "chain balance", f"lengths {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)}")
+    missing = sorted(flops - set(listed))
+    twice = sorted(name for name, times in listed.items() if times > 1)
+    report.item(not missing and not twice and not plain, "chain cover",
+                f"{len(flops)} flops, {len(missing)} on no chain, {len(twice)} on two, {len(plain)} without scan"
+                + (f", such as {(missing + twice + plain)[0]}" if missing or twice or plain else ""))
+    stray = sorted(latches - used_latches)
+    report.item(not stray, "latches", f"{len(used_latches)} lockup latches, {len(stray)} other latches")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

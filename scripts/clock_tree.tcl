@@ -1,0 +1,33 @@
+# Clock sinks of the routed block at one corner
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source $flow_dir/corners.tcl
+set final_dir [setting FINAL_DIR build/final]
+set corner [setting CLOCK_CORNER slow]
+set output [setting CLOCK_SINKS build/checks/clock/sinks_$corner.txt]
+file mkdir [file dirname $output]
+
+# Read the final layout at one corner
+read_db $final_dir/${design}.odb
+read_liberty $cell_liberty($corner)
+foreach master $sram_masters {
+    read_liberty [sram_liberty $master $corner]
+}
+read_spef $final_dir/${design}.spef
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# List every sink of clk with its latest arrival
+# Latches are the scan lockups, which only shift uses.
+set latches [lmap latch [all_registers -level_sensitive -cells] { get_full_name $latch }]
+set channel [open $output w]
+puts $channel "# corner $corner"
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    if {[get_full_name [$pin instance]] in $latches} continue
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+    puts $channel [format "%.4f %s %s" [get_property $pin arrival_max_rise] $kind [get_full_name $pin]]
+}
+close $channel
+puts "clock_tree: sinks of clk at $corner written to $output"
