@@ -1,0 +1,67 @@
+Layout runs
+===========
+
+Each row is one run of the back end (clock tree, global and detailed routing,
+final views) on the full design. The netlist column gives the synthesized
+cells and flops of the run, since the RTL changed between runs. The slack
+figures come from the furthest stage the run reached: extracted parasitics
+after detailed routing, the global-route estimate before it. Setup (WNS, TNS)
+is the slow corner's, hold is the worst of both corners. Overflow counts
+gcell edges short of tracks, and after the slash the tracks over the
+capacity that global routing holds back for pin access. DRC counts the
+router's markers. Area is cells and SRAMs, with the utilization of the core.
+
+===  ===============  ============  =========  =========  =========  ===============  =====  ====================  ==========================
+Run  Netlist          Reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow         DRC    Area (um2)            Record
+===  ===============  ============  =========  =========  =========  ===============  =====  ====================  ==========================
+1    59,379 / 7,813   global route  +1.248     0          +0.100     0 / 840          --     --                    01_global_route_reserve
+2    59,379 / 7,813   detail route  +0.641     0          +0.100     0 / 22           1,451  2,338,268 (55%)       01, 02_supply_straps
+3    59,379 / 7,813   final         +0.899     0          +0.011     0 / 26           0      2,337,798 (55%)       03_hold_margin
+4    54,358 / 7,781   GDS           +1.139     0          +0.096     0 / 83           0      2,313,334 (55%)       04_first_full_run
+5    54,358 / 7,781   GDS           +0.808     0          +0.078     0 / 79           0      2,315,909 (56%)       04, 05_tie_fanout
+6    -- / 7,711       GDS           +0.928     0          +0.063     0 / 79           0      2,302,697 (56%)       05_tie_fanout
+7    50,131 / 7,715   GDS           +0.819     0          +0.102     0 / 14           0      2,309,227 (56%)       05_tie_fanout
+8    50,131 / 7,715   global route  --         --         --         12,281 / 22,517  --     2,258,919 (55%)       05_tie_fanout
+9    49,033 / 7,722   GDS           +1.307     0          +0.077     0 / 12           0      2,282,005 (56%)       06_signoff
+10   48,908 / 7,722   GDS           +1.025     0          +0.113     0 / 213          0      2,286,634 (56%)       06, 08_clock_leaves
+11   48,908 / 7,722   GDS           +1.283     0          +0.134     0 / 22           0      2,360,587 (58%)       08_clock_leaves
+12   48,908 / 7,722   GDS           +1.283     0          +0.134     0 / 22           0      2,360,587 (58%)       09_clean_signoff
+===  ===============  ============  =========  =========  =========  ===============  =====  ====================  ==========================
+
+Runs 1 to 3 started from one placement. Run 1's log was overwritten by a
+later diagnostic run of the same stage, so its area was not kept. Run 6 was
+started twice, and its synthesis log was overwritten, so only its flop count
+is known. Run 8 stopped when global routing failed with congestion, and its
+area is that of the clock-tree stage.
+
+Run 10 is run 9's flow on the RTL as it stood after the sign-off of run 9
+(``rtl/jtp_solve.v`` and ``rtl/jtp_spreader.v`` had changed). Its only
+sign-off came from a dry run of the Makefile (``08_clock_leaves.rst``).
+Run 11 adds the fitted layer RC and stage margins of ``07_layer_rc_fit.rst``
+and narrower clock leaves. The 213 tracks of run 10 over the held-back
+capacity lie at the east mouth of the symbol channel, as in the earlier runs.
+
+The clock-tree stage of run 9 was run a second time at the same four
+threads and wrote the same DEF, byte for byte.
+
+Sign-off on runs 4 and 5 (``--only``, see the records) read +1.026 ns and
++0.654 ns of setup and -0.668 ns and +0.059 ns of hold.
+
+Clock tree
+----------
+
+Insertion delay and skew are read after extraction over every sink of clk,
+the seven SRAM clock pins included, at the slow corner (latest arrivals).
+
+===  =====================  ============  ====================
+Run  Insertion delay (ns)   Skew (ns)     SRAM clock pins (ns)
+===  =====================  ============  ====================
+3    1.462 to 1.891         0.429         1.462 to 1.535
+4    1.277 to 1.808         0.531         1.277 to 1.455
+5    1.329 to 1.842         0.513         1.329 to 1.464
+6    1.323 to 1.761         0.437         1.323 to 1.430
+7    1.355 to 1.788         0.434         1.355 to 1.420
+9    1.319 to 1.777         0.459         1.319 to 1.456
+10   1.527 to 1.952         0.425         1.527 to 1.570
+11   1.593 to 2.019         0.425         1.593 to 1.757
+===  =====================  ============  ====================
