@@ -1,0 +1,256 @@
+# jtp build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+NETLIST ?= $(SYNTH_DIR)/jtp.v
+SDC ?= constraints/jtp_func.sdc
+SHIFT_SDC ?= constraints/jtp_shift.sdc
+FLOORPLAN_DIR ?= build/floorplan
+PLACE_DIR ?= build/place
+CTS_DIR ?= build/cts
+ROUTE_DIR ?= build/route
+FINAL_DIR ?= build/final
+LIBERTY_DIR ?= $(CTS_DIR)/liberty
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
+IMAGEMAGICK ?= convert
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+export NETLIST SDC SHIFT_SDC FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR FINAL_DIR LIBERTY_DIR
+
+TECH_FILES := $(TECH_DIR)/tech.tcl $(TECH_DIR)/tracks.tcl flow/layer_rc.tcl
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl $(TECH_FILES) $(NETLIST) $(SDC)
+PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/settings.tcl $(TECH_FILES) $(SDC) $(FLOORPLAN_DIR)/jtp.odb
+PICTURE_INPUTS := flow/picture.tcl flow/settings.tcl $(PLACE_DIR)/jtp_placed.def
+STAGE_FILES := flow/corners.tcl flow/settings.tcl tools/tools.mk $(TECH_FILES) $(SDC) $(SHIFT_SDC)
+CTS_INPUTS := flow/cts.tcl $(STAGE_FILES) $(PLACE_DIR)/jtp_placed.odb
+GLOBAL_ROUTE_INPUTS := flow/global_route.tcl $(STAGE_FILES) $(CTS_DIR)/jtp_cts.odb
+ROUTE_INPUTS := flow/route.tcl $(STAGE_FILES) $(ROUTE_DIR)/jtp_global.odb
+FINAL_INPUTS := flow/final.tcl $(STAGE_FILES) $(ROUTE_DIR)/jtp_routed.odb
+GDS_INPUTS := flow/gds.py $(FINAL_DIR)/jtp.def
+FLOORPLAN_OUTPUTS := $(addprefix $(FLOORPLAN_DIR)/,jtp.odb jtp.def jtp.v)
+PLACE_OUTPUTS := $(addprefix $(PLACE_DIR)/,jtp_placed.odb jtp_placed.def jtp_placed.v chains.txt)
+CTS_OUTPUTS := $(addprefix $(CTS_DIR)/,jtp_cts.odb jtp_cts.def jtp_cts.v jtp_cts.sdc)
+GLOBAL_ROUTE_OUTPUTS := $(addprefix $(ROUTE_DIR)/,jtp_global.odb jtp_global.def)
+ROUTE_OUTPUTS := $(addprefix $(ROUTE_DIR)/,jtp_routed.odb jtp_routed.def)
+FINAL_OUTPUTS := $(addprefix $(FINAL_DIR)/,jtp.odb jtp.def jtp.v jtp_power.v jtp.sdc jtp.spef)
+
+.PHONY: floorplan place picture check-floorplan check-floorplan-bad early ci cts global-route route final gds \
+	final-picture signoff FORCE
+
+# Content stamps
+# A stamp is rewritten only when the hash of its stage's inputs changes, so a stage reruns on new content and not on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "stamp: $@ changed"; fi
+endef
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(FLOORPLAN_INPUTS)) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(PLACE_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(PLACE_INPUTS)) FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+$(PLACE_DIR)/picture.sha256: $(PICTURE_INPUTS) FORCE
+	$(call stamp,$(PICTURE_INPUTS))
+
+$(CTS_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(CTS_INPUTS)) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(ROUTE_DIR)/global_inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(GLOBAL_ROUTE_INPUTS)) FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS))
+
+$(ROUTE_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(ROUTE_INPUTS)) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(FINAL_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(FINAL_INPUTS)) FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
+$(FINAL_DIR)/gds_inputs.sha256: $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS))
+
+# Floorplan, scan swap and power grid
+$(FLOORPLAN_OUTPUTS) &: $(FLOORPLAN_DIR)/inputs.sha256
+	rm -f $(FLOORPLAN_OUTPUTS)
+	$(PNR) $(PNR_FLAGS) -exit flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log || { rm -f $(FLOORPLAN_OUTPUTS); exit 1; }
+
+floorplan: $(FLOORPLAN_DIR)/jtp.odb
+
+# Placement, chain stitching and repair
+$(PLACE_OUTPUTS) &: $(PLACE_DIR)/inputs.sha256
+	rm -f $(PLACE_OUTPUTS)
+	$(PNR) $(PNR_FLAGS) -exit flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log || { rm -f $(PLACE_OUTPUTS); exit 1; }
+
+place: $(PLACE_DIR)/jtp_placed.def
+
+# Run one layout stage: $(call layout_stage,SCRIPT,LOG,OUTPUTS)
+define layout_stage
+	rm -f $(3)
+	$(PNR) $(PNR_FLAGS) -exit $(1) 2>&1 | tee $(2) || { rm -f $(3); exit 1; }
+endef
+
+# Clock tree and repair at both corners
+$(CTS_OUTPUTS) &: $(CTS_DIR)/inputs.sha256
+	$(call layout_stage,flow/cts.tcl,$(CTS_DIR)/cts.log,$(CTS_OUTPUTS))
+
+cts: $(CTS_DIR)/jtp_cts.odb
+
+# Global routing, repair and antenna diodes
+# The stage fails when the routes overflow or timing is too far off for detailed routing, and keeps its log and reports.
+$(GLOBAL_ROUTE_OUTPUTS) &: $(ROUTE_DIR)/global_inputs.sha256
+	$(call layout_stage,flow/global_route.tcl,$(ROUTE_DIR)/global_route.log,$(GLOBAL_ROUTE_OUTPUTS))
+
+global-route: $(ROUTE_DIR)/jtp_global.odb
+
+# Fill and detailed routing
+$(ROUTE_OUTPUTS) &: $(ROUTE_DIR)/inputs.sha256
+	$(call layout_stage,flow/route.tcl,$(ROUTE_DIR)/route.log,$(ROUTE_OUTPUTS))
+
+route: $(ROUTE_DIR)/jtp_routed.odb
+
+# Checks, final views, extraction and timing
+$(FINAL_OUTPUTS) &: $(FINAL_DIR)/inputs.sha256
+	$(call layout_stage,flow/final.tcl,$(FINAL_DIR)/final.log,$(FINAL_OUTPUTS))
+
+final: $(FINAL_DIR)/jtp.def
+
+# Merged GDS
+$(FINAL_DIR)/jtp.gds: $(FINAL_DIR)/gds_inputs.sha256
+	rm -f $@
+	$(GDS_PYTHON) flow/gds.py $(FINAL_DIR)/jtp.def $@ 2>&1 | tee $(FINAL_DIR)/gds.log || { rm -f $@; exit 1; }
+
+gds: $(FINAL_DIR)/jtp.gds
+
+# Picture of the routed block
+final-picture: $(FINAL_DIR)/jtp.def
+	PICTURE_DEF=$(FINAL_DIR)/jtp.def PICTURE=$(FINAL_DIR)/jtp.png QT_QPA_PLATFORM=offscreen \
+		$(VIEWER) -exit flow/picture.tcl 2>&1 | tee $(FINAL_DIR)/picture.log
+	test -s $(FINAL_DIR)/jtp.png
+
+# Picture for the README
+# Cut the picture to eight colours, which keeps it near 50 kB.
+doc/layout.png: $(PLACE_DIR)/picture.sha256
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/picture.tcl 2>&1 | tee $(PLACE_DIR)/picture.log
+	$(IMAGEMAGICK) $@ -colors 8 $@
+	test -s $@
+
+picture: doc/layout.png
+
+# Floorplan and scan targets
+check-floorplan: $(PLACE_OUTPUTS) $(FLOORPLAN_DIR)/jtp.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/jtp.def --placed $(PLACE_DIR)/jtp_placed.def \
+		--chains $(PLACE_DIR)/chains.txt --tech $(TECH_DIR)/tech.tcl
+
+# The check must fail on a placement with one macro flipped.
+check-floorplan-bad: $(PLACE_OUTPUTS) $(FLOORPLAN_DIR)/jtp.def
+	mkdir -p $(PLACE_DIR)/check_floorplan_bad
+	python3 tests/cases/check_floorplan_bad/flip_macro.py $(PLACE_DIR)/jtp_placed.def $(PLACE_DIR)/check_floorplan_bad/jtp_placed.def
+	! python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/jtp.def --placed $(PLACE_DIR)/check_floorplan_bad/jtp_placed.def \
+		--chains $(PLACE_DIR)/chains.txt --tech $(TECH_DIR)/tech.tcl | tee $(PLACE_DIR)/check_floorplan_bad/check.log
+	diff <(grep '^FAIL' $(PLACE_DIR)/check_floorplan_bad/check.log | cut -d: -f1) tests/cases/check_floorplan_bad/expected.txt
+
+# Constraints and taps on the placed design
+early: $(PLACE_DIR)/jtp_placed.def
+	$(SIGNOFF) run signoff/jtp.toml --early $(PLACE_DIR)/jtp_placed.def
+
+# Continuous integration
+ci:
+	$(SIGNOFF) run signoff/jtp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	$(MAKE) equivalence
+	$(MAKE) early
+
+# Whole sign-off from the sources
+# Build every view, then run the project's own checks and the sign-off command, each even if the other fails.
+# Keep the sign-off command off the lines that hold $(MAKE), since make -n runs those lines.
+signoff: gds
+	$(MAKE) --no-print-directory views; echo $$? > $(FINAL_DIR)/views.status
+	$(MAKE) --no-print-directory own-checks; echo $$? > $(FINAL_DIR)/own_checks.status
+	$(SIGNOFF) run signoff/jtp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(FINAL_DIR)/signoff.status
+	$(MAKE) --no-print-directory correlation; echo $$? > $(FINAL_DIR)/correlation.status
+	@for step in views own_checks signoff correlation; do echo "$$step exit $$(cat $(FINAL_DIR)/$$step.status)"; done
+	@test "$$(cat $(FINAL_DIR)/views.status $(FINAL_DIR)/own_checks.status $(FINAL_DIR)/signoff.status $(FINAL_DIR)/correlation.status | tr -d '\n')" = 0000
+
+FORCE:
+
+# Layer RC fit and estimate correlation
+# Both read a routed layout and the sign-off's extraction of it, so run sign-off on that layout first.
+RC_DIR ?= build/rc
+RC_RUN ?= the routed layout in $(FINAL_DIR)
+RC_TABLE ?= flow/layer_rc.tcl
+RC_GLOBAL_DB ?= $(ROUTE_DIR)/jtp_global.odb
+RC_ROUTED_DB ?= $(FINAL_DIR)/jtp.odb
+RC_ROUTED_DEF ?= $(FINAL_DIR)/jtp.def
+RC_SLOW_SPEF ?= build/signoff/jtp/parasitics/slow_1p08V_125C.spef
+RC_FAST_SPEF ?= build/signoff/jtp/parasitics/fast_1p32V_m40C.spef
+RC_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: rc-fit correlation correlation-bad
+
+rc-fit:
+	mkdir -p $(RC_DIR)/fit
+	FIT_DATABASE=$(RC_ROUTED_DB) FIT_PLACEMENT_SPEF=$(RC_DIR)/fit/placement_unit.spef \
+		$(PNR) $(PNR_FLAGS) -exit scripts/fit_layer_rc.tcl 2>&1 | tee $(RC_DIR)/fit/placement.log
+	python3 scripts/fit_layer_rc.py --def $(RC_ROUTED_DEF) --spef $(RC_SLOW_SPEF) \
+		--placement-spef $(RC_DIR)/fit/placement_unit.spef --lef $(RC_TECH_LEF) --run "$(RC_RUN)" \
+		--out $(RC_TABLE) --report $(RC_DIR)/fit/fit.txt
+
+# Run both figures, each even if the other misses, and report every stage's optimism against its margin.
+correlation:
+	mkdir -p $(RC_DIR)/correlation
+	RC_DATABASE=$(RC_GLOBAL_DB) RC_LAYER_RC=$(RC_TABLE) RC_ESTIMATE_SPEF=$(RC_DIR)/correlation/estimate.spef \
+		RC_PIN_CAPS=$(RC_DIR)/correlation/pin_caps.txt \
+		$(PNR) $(PNR_FLAGS) -exit scripts/rc_correlation.tcl 2>&1 | tee $(RC_DIR)/correlation/estimate.log
+	SLACK_DATABASE=$(RC_ROUTED_DB) SLACK_SLOW_SPEF=$(RC_SLOW_SPEF) SLACK_FAST_SPEF=$(RC_FAST_SPEF) \
+		SLACK_OUTPUT=$(RC_DIR)/correlation/extracted.tsv \
+		$(PNR) $(PNR_FLAGS) -exit scripts/slack_correlation.tcl 2>&1 | tee $(RC_DIR)/correlation/extracted.log
+	for stage in place cts route; do \
+		SLACK_DATABASE=$(RC_GLOBAL_DB) SLACK_STAGE=$$stage SLACK_LAYER_RC=$(RC_TABLE) \
+			SLACK_OUTPUT=$(RC_DIR)/correlation/$$stage.tsv \
+			$(PNR) $(PNR_FLAGS) -exit scripts/slack_correlation.tcl 2>&1 | tee $(RC_DIR)/correlation/$$stage.log || exit 1; \
+	done
+	@status=0; \
+	for stage in place cts; do \
+		python3 scripts/slack_correlation.py --estimate $(RC_DIR)/correlation/$$stage.tsv \
+			--extracted $(RC_DIR)/correlation/extracted.tsv --worst 0 | grep 'optimism\|endpoints below'; \
+	done; \
+	python3 scripts/rc_correlation.py --def $(RC_ROUTED_DEF) --estimate $(RC_DIR)/correlation/estimate.spef \
+		--extracted $(RC_SLOW_SPEF) --pin-caps $(RC_DIR)/correlation/pin_caps.txt | tee $(RC_DIR)/correlation/rc.txt \
+		|| status=1; \
+	python3 scripts/slack_correlation.py --estimate $(RC_DIR)/correlation/route.tsv \
+		--extracted $(RC_DIR)/correlation/extracted.tsv | tee $(RC_DIR)/correlation/slack.txt || status=1; \
+	exit $$status
+
+# Each check must fail on its bad inputs.
+correlation-bad:
+	mkdir -p $(RC_DIR)/bad
+	python3 tests/cases/rc_correlation_bad/make_cases.py $(RC_DIR)/bad/rc
+	! python3 scripts/rc_correlation.py --def $(RC_DIR)/bad/rc/layout.def --estimate $(RC_DIR)/bad/rc/estimate.spef \
+		--extracted $(RC_DIR)/bad/rc/extracted.spef | tee $(RC_DIR)/bad/rc_miss.log
+	grep -q 'within 10% of extracted wire capacitance, target at least 90%: MISS' $(RC_DIR)/bad/rc_miss.log
+	! python3 scripts/rc_correlation.py --def $(RC_DIR)/bad/rc/layout.def --estimate $(RC_DIR)/bad/rc/estimate.spef \
+		--extracted $(RC_DIR)/bad/rc/truncated.spef | tee $(RC_DIR)/bad/rc_unreadable.log
+	grep -q 'rc_correlation: FAIL: ' $(RC_DIR)/bad/rc_unreadable.log
+	python3 tests/cases/slack_correlation_bad/make_cases.py $(RC_DIR)/bad/slack
+	! python3 scripts/slack_correlation.py --estimate $(RC_DIR)/bad/slack/route.tsv \
+		--extracted $(RC_DIR)/bad/slack/extracted.tsv | tee $(RC_DIR)/bad/slack_miss.log
+	grep -q '^slack_correlation: 1 of 200 endpoints below .*: MISS$$' $(RC_DIR)/bad/slack_miss.log
+	! python3 scripts/slack_correlation.py --estimate $(RC_DIR)/bad/slack/route.tsv \
+		--extracted $(RC_DIR)/bad/slack/garbled.tsv | tee $(RC_DIR)/bad/slack_unreadable.log
+	grep -q 'slack_correlation: FAIL: ' $(RC_DIR)/bad/slack_unreadable.log
+
+# Hand-off views
+# Each corner's timing view is written in a run of its own.
+.PHONY: views
+views: $(FINAL_DIR)/jtp.gds
+	VIEW_CORNER=slow $(PNR) $(PNR_FLAGS) -exit flow/views.tcl 2>&1 | tee $(FINAL_DIR)/views_slow.log
+	VIEW_CORNER=fast $(PNR) $(PNR_FLAGS) -exit flow/views.tcl 2>&1 | tee $(FINAL_DIR)/views_fast.log
+	test -s $(FINAL_DIR)/views/jtp.lef -a -s $(FINAL_DIR)/views/jtp_slow.lib -a -s $(FINAL_DIR)/views/jtp_fast.lib
