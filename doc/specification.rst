@@ -935,7 +935,7 @@ RTL freeze
 ==========
 
 The RTL is frozen at the commit "Hold x one bit below y*G in place of three"
-(76115e1). The clean rebuild of run 12 passed every check of the sign-off
+(1905de9). The clean rebuild of run 12 passed every check of the sign-off
 command on it, with coverage of 99.2% of lines and 97.8% of branches and 29 of
 30 mutants caught. From then on an RTL
 change needs a reason from a report, a review or a failing test, and the

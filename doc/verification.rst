@@ -1,0 +1,372 @@
+Verification
+============
+
+The testbench ``tb/jtp_tb.sv`` (module ``jtp_tb``) drives jtp through its
+ports alone and judges it against *jtp interface* and the vectors in
+``tests/cases``. It instantiates the block once as ``dut``, with its default
+LANES, scan_en and test_mode at 0. Each run is selected with a ``+test=NAME``
+plusarg and takes the clk period from ``+period_ns``. reg_clk runs at 40 ns
+from an offset of 7.3 ns, so its edges drift against clk. Every run ends with
+the line ``BENCH PASS`` or ``BENCH FAIL``, and a failing run also reports its
+error count through ``$error`` as it ends. A run stops at the tenth error, and
+a watchdog stops it after five slot periods of simulated time (3.4 ms), six
+for the workload (4.1 ms) and seven for the range run (4.7 ms).
+
+You run all ten runs with ``signoff run signoff/jtp.toml --only bench``. The
+command line of each run stands beside its log in
+``build/signoff/jtp/bench``, so you can repeat one run by hand.
+
+How it works
+------------
+
+All inputs of the clk domain are driven, and all outputs sampled, at the
+falling edge of clk. The register port is driven and sampled at the falling
+edge of reg_clk. Resets change 1 ns after a rising edge of their own clock.
+Both resets start released and fall after four reg_clk cycles, so that the
+reset synchronizers fall from 1 even from a random start. No output is judged
+before that reset.
+
+The bench keeps its own view of the block: the slots that it has handed over
+with their numbers and states, STROBE_COUNT, whether ENABLE and a committed
+set can be present, and the chip due after each chip strobe. A front-end
+model issues chip strobes every 80 cycles and slot strobes together with a
+chip strobe, either on request, every 864 chips, or in a given cycle. A
+single register host performs every access with the four-phase handshake.
+Stream words come from the case files. Words past the end of a slot are
+non-zero filler, and some runs leave a quarter of the cycles idle on each
+stream.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Subject
+     - Rule
+   * - Core reset
+     - While rst_n is low, est_ready, sym_ready, chip_valid and
+       chip_slot_ready are low and chip_data is 0.
+   * - Intake
+     - est_ready and sym_ready rise together, only while ENABLE has been
+       written 1, a COMMIT has been written since the last intake started,
+       and the core is out of reset. Each stays high until the last word of
+       its stream is accepted and is low from the next cycle.
+   * - Chips
+     - For each chip strobe of an air slot, chip_valid is high for exactly
+       one cycle, 76 cycles after the strobe, and chip_data equals the
+       vector. chip_valid is low at every other time, with chip_data 0.
+   * - chip_slot_ready
+     - High exactly while a slot whose intake is complete and whose number is
+       STROBE_COUNT waits, with one cycle of delay after a strobe or a
+       STROBE_COUNT write. It is high in the cycle of the strobe that puts
+       its slot on air.
+   * - Register port
+     - reg_ack rises only while reg_req is high and falls only after reg_req
+       has fallen (reg_rst_n aside), within 8 reg_clk cycles each way while
+       the core runs. reg_rdata is 0 while reg_ack is low, reg_ack is low
+       while reg_rst_n is asserted, and no request is acknowledged while the
+       core is held in reset.
+
+Slot results
+------------
+
+The workload, users, drop, power, regs and range runs read STATUS and
+SLOT_CYCLES when a slot becomes ready. SLOT_NUMBER, DROP_MASK, DROP and SAT
+must be those of the vector (every user dropped for a slot that the bench
+silences), FRAME, UNDERRUN and DISCARD must be clear, and SLOT_CYCLES must
+equal the bench's own count exactly. The bench counts from the cycle in which
+the first estimate word is accepted to the first cycle in which it sees
+chip_slot_ready for the slot. Because chip_slot_ready is registered and rises
+in the cycle after the slot becomes ready, this count includes both the first
+and the last cycle of processing, which is the count that SLOT_CYCLES holds.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Run
+     - Cases
+     - What it does and checks
+   * - workload
+     - work0 to work3 (K = 8, 5, 3, 7)
+     - Four slots back to back, numbers 0 to 3, slot strobes every 864
+       chips. Each slot's streams are offered at full rate from the slot
+       strobe before it (the first at once). All 3,456 chips bit-exact, the
+       energy of each slot equal to the vector's and within 0.2 dB of
+       (2A)^2, and the slot results above. The worst slot must stay within
+       96,000/LANES and 69,120 cycles.
+   * - idle
+     - none committed
+     - ENABLE set, a staging set written, STROBE_COUNT 5, chip strobes for
+       20,000 cycles. The readies, chip_valid and chip_slot_ready stay low,
+       and STATUS, SLOT_CYCLES and STROBE_COUNT are unchanged at the end.
+   * - resets
+     - one_user, amp_strong
+     - rst_n during an intake, during processing and during air time. After
+       each, CONTROL, STATUS, STROBE_COUNT, SLOT_CYCLES and the staging set
+       read 0, and stream words offered from the first cycle after the reset
+       are not taken until both ENABLE and a commit are written (in either
+       order). A read raised inside the reset completes after it. A slot
+       strobe at the second rising edge after rst_n rises is ignored, and at
+       the third it is an underrun. reg_rst_n during an intake with a request
+       in flight, and during air time: the slot goes out bit-exact
+       (512 chips), and a request held high through reg_rst_n is served as a
+       new one. Every reset is followed by an access in the first cycle of
+       its port.
+   * - underrun
+     - work2, eight_users, one_user, late_drop
+     - Strobe 1 comes while slot 1 is processed: UNDERRUN, no chips until the
+       next strobe, and slot 1 is discarded (DISCARD) when ready. Slot 2
+       goes out at its own strobe. Slot 9 waits through strobe 3 (UNDERRUN,
+       no DISCARD, chip_slot_ready low), STROBE_COUNT reads 4, is written
+       to 9, and slot 9 goes out at the next strobe.
+   * - frame
+     - frame_early, frame_late, frame_odd
+     - 200 estimate and 100 symbol words with their last flags, then K x 64
+       + 10 and K x 44 + 5 words, then all K x 64 estimate words and 67
+       symbol words, so that sym_last comes early on a field-1 word. FRAME is
+       set each time and clears on a written 1. 512 chips of each slot
+       bit-exact.
+   * - users
+     - one_user, eight_users, late_path
+     - one_user over a whole slot (bit-exact, energy) with the handset check
+       of all 44 symbols. eight_users over 512 chips with the handset check
+       of the 23 symbols of each user inside them. late_path over 512 chips.
+   * - drop
+     - dead_user, collinear, late_drop, redrop, work2, one_user
+     - STATUS.DROP and DROP_MASK as in the vectors, 512 chips of each slot
+       bit-exact, streams with idle cycles. In redrop the diagonal of user 1
+       rises above T after the row that drops it, so its chips show whether
+       the drop holds. Two more slots drop every user, work2 with THRESHOLD
+       0xFFFF and one_user with all-zero estimates. Their drop masks must hold
+       all K users and their chips must be 0.
+   * - power
+     - amp_strong, amp_weak
+     - Both slots whole and bit-exact. Their energies equal the vectors',
+       lie within 0.2 dB of (2A)^2 and within 0.2 dB of each other.
+   * - range
+     - weak, strong, sat, clip, cancel
+     - Five slots back to back as in the workload, each whole and bit-exact
+       with the energy of the vector: a negative s with a chip shift 18 - ec
+       of -2 (weak), eg = -1 (strong), a saturating solve (sat), B clipped at
+       both rails (clip) and a back substitution whose first term alone would
+       clip (cancel). Every slot but sat lies within 0.2 dB of (2A)^2. STATUS.SAT
+       is set after sat alone, stays set after a written 0 and clears on a
+       written 1.
+   * - regs
+     - one_user, late_drop, amp_strong
+     - Reset values, register widths and unlisted bits, read-only registers,
+       ten unmapped addresses (no aliases), reg_addr[1:0] ignored, UNDERRUN
+       cleared by a written 1 only, COMMIT while PENDING, TAKEN, PENDING and
+       BUSY, staging writes while a slot is in flight, ENABLE cleared during
+       an intake (the slot finishes, no further intake starts although a set
+       is pending and a bank is free), and the sweep below.
+
+Runs other than workload, power, range and the first slot of users end an
+air slot with the next slot strobe after 512 chips, which cover field 1 and
+the start of field 2.
+
+The regs run moves the slot strobe that frees a bank, one cycle per trial
+over 12 trials, across a COMMIT whose request leaves reg_clk at the same
+phase of clk every time. A pending set and the new set belong to different
+cases (K = 1 and K = 2). Each trial must take exactly one of them, with
+PENDING high only when the older one was taken, the intake must start within
+9 cycles of the strobe, the outcome must change once from the older set to
+the newer one, and the taken slot's streams and chips must match its set.
+
+Handset check
+-------------
+
+The bench passes the chips of a slot through the channel of each user (the
+sum over antennas of h convolved with the chips) and despreads each symbol
+with the user's code. One real gain, common to all users, is fitted over all
+checked symbols, and its imaginary part must stay below 2^-9 of it. Each
+symbol must then lie within the sum of three bounds of gain x d:
+
+* chip rounding, half an LSB per component: 8 sqrt(2) times the sum of
+  ``|h(t)|`` over antennas and taps,
+* the rounding of B against the true response: 2 sqrt(2) times the sum of
+  ``|chip|`` over the 31 chips around the symbol,
+* the solution x, held one bit below full scale, which sets the EVM of the
+  block near -63 dB: 2^-9 of ``|gain x d|`` (-54 dB) for each symbol.
+
+On the current vectors the worst symbol uses 0.25 (one_user) and 0.06
+(eight_users) of its bound. With the chips of one_user judged against the
+channel and code of late_path, the check fails on every symbol.
+
+Results
+-------
+
+The results below come from ``signoff run signoff/jtp.toml --only
+bench,coverage,mutants`` on the ten runs, with the CPU time that the simulator
+reported for each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - CPU time
+   * - workload
+     - pass
+     - 1.21 s
+   * - idle
+     - pass
+     - 0.09 s
+   * - resets
+     - pass
+     - 0.22 s
+   * - underrun
+     - pass
+     - 0.25 s
+   * - frame
+     - pass
+     - 0.50 s
+   * - users
+     - pass
+     - 0.81 s
+   * - drop
+     - pass
+     - 0.96 s
+   * - power
+     - pass
+     - 0.54 s
+   * - regs
+     - pass
+     - 0.35 s
+   * - range
+     - pass
+     - 1.37 s
+   * - all
+     -
+     - 6.3 s
+
+On a loaded machine the same runs take up to about 9 s together.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+     - Value
+   * - slot_cycles
+     - workload
+     - worst slot, from its first estimate word accepted to chip_slot_ready
+     - 31,836 (work0, K = 8)
+   * - lanes
+     - workload
+     - INFO[3:0]
+     - 2
+   * - load_start_ns, load_end_ns
+     - workload
+     - first and last slot strobe, while processing overlaps air time
+     - 679,010 and 2,704,088
+   * - idle_start_ns, idle_end_ns
+     - idle
+     - the idle period with chip strobes running
+     - 3,967 and 199,967
+
+Coverage and mutants
+--------------------
+
+The table compares the same sign-off checks on the nine runs before the
+range run and the cases redrop, weak, strong, clip, sat, cancel and frame_odd
+were added, and on the ten runs. The RTL and the draw of mutants are the same
+in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Nine runs
+     - Ten runs
+   * - Lines
+     - 98.73% (1,861 of 1,885)
+     - 99.20% (1,870 of 1,885)
+   * - Branches
+     - 96.81% (1,000 of 1,033)
+     - 97.77% (1,010 of 1,033)
+   * - Mutants, all modules
+     - 26 of 30
+     - 29 of 30
+   * - Mutants, control logic
+     - 17 of 20
+     - 17 of 20
+   * - CPU time of all runs
+     - 5.1 s
+     - 6.3 s
+
+Three survivors of the nine runs are now caught. redrop catches the loss of
+the drop memory in the reciprocal unit (``rtl/jtp_rsqrt.v:122``), which gives
+user 1 a reciprocal again once its diagonal rises. weak catches bit 4 of the
+chip sum stuck at 0 (``rtl/jtp_spreader.v:315``), which only a left shift
+of the sum brings into the chip. cancel catches a solve that, in block row 5,
+ends the back substitution step of the last user after its first term as in
+row 21 (``rtl/jtp_solve.v:215``). The partial sum of user 1 then passes the
+reciprocal before the W term of user 0 cancels it, and its clip sets
+STATUS.SAT.
+
+Not checked
+-----------
+
+Some cases of *jtp interface* cannot be aimed at from the ports and are not
+checked: a W1C write in the cycle an event sets the same bit, a STROBE_COUNT
+write in the cycle of a slot strobe, and a slot that becomes ready in the
+cycle of its strobe (order free). scan_out is not checked, because the flow
+stitches the chains.
+
+No vector reaches these parts of the RTL:
+
+* a Gram entry that saturates in the scaling (``rtl/jtp_gram.v:208``), which
+  needs the largest diagonal within 2^(s-1) below a power of two,
+* a chip shift of 18 - ec of -12 or less (``rtl/jtp_spreader.v:253``), which
+  needs ec of 30 or more,
+* ten entries of the reciprocal square-root table (j = 28, 29, 34, 37, 39 and
+  42 to 46),
+* a stall of the first step of an L, cross or second-diagonal element in the
+  factor (the else arms at ``rtl/jtp_factor.v:685`` to ``763``),
+* the default arms of the state machines and the test_mode arm of the reset
+  synchronizer, which the functional mode never reaches.
+
+Four mutants of the sign-off draw survive the ten runs. No port shows any of
+them, so the bench cannot catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 7
+     - ``rtl/jtp_control.v:304``, bit 0 of SEQ_PROC_ARM inverted in the bank-1
+       owner of the processing unit
+     - The processing unit then owns bank 1 from the first cycle of SEQ_PROC
+       and not from the arming cycle before it. It starts in that cycle and
+       makes no memory request in the arming cycle, so every memory sees the
+       same requests.
+   * - 96
+     - ``rtl/jtp_factor.v:297``, step_in_diag_b stuck at 0
+     - The last L step of the second diagonal of a pair then waits for a
+       pending reciprocal multiply in place of a pending diagonal. As a
+       dependent step it already waits for the multiply that the cross step of
+       the pair queues, and that multiply fires only after the diagonal, so
+       the schedule does not change.
+   * - 99
+     - ``rtl/jtp_control.v:285``, the arming term of the response-builder
+       gate enable stuck at 1
+     - The clock gate of the response builder stays open. The builder holds
+       its state while it is idle, so only the idle power changes.
+   * - 108
+     - ``rtl/jtp_factor.v:254``, the S_W_TERM match stuck at 1 for
+       step_factor_read
+     - The factor also reads FACTOR in its cross and second-diagonal steps,
+       which take their operands from the lanes. Writes and reciprocal reads
+       hold every step back, so an extra read never displaces another access,
+       and its data reaches no output.
