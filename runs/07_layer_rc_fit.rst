@@ -200,5 +200,6 @@ Not checked
 - Only the functional mode was correlated. Shift mode was not.
 - Nets of 100 um or less were neither fitted nor measured.
 - Hold has no correlation target. Its margins are measured only.
-- The stage stamps of the Makefile do not list ``flow/layer_rc.tcl``, so a new
-  fit does not rerun the stages by itself.
+- At the time of these runs the stage stamps of the Makefile did not list
+  ``flow/layer_rc.tcl``. They have listed it since run 11, so a new fit reruns
+  every stage from the floorplan.
