@@ -193,7 +193,7 @@ RC_SLOW_SPEF ?= build/signoff/jtp/parasitics/slow_1p08V_125C.spef
 RC_FAST_SPEF ?= build/signoff/jtp/parasitics/fast_1p32V_m40C.spef
 RC_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: rc-fit correlation correlation-bad
+.PHONY: rc-fit correlation correlation-bad cap-spread
 
 rc-fit:
 	mkdir -p $(RC_DIR)/fit
@@ -246,6 +246,11 @@ correlation-bad:
 	! python3 scripts/slack_correlation.py --estimate $(RC_DIR)/bad/slack/route.tsv \
 		--extracted $(RC_DIR)/bad/slack/garbled.tsv | tee $(RC_DIR)/bad/slack_unreadable.log
 	grep -q 'slack_correlation: FAIL: ' $(RC_DIR)/bad/slack_unreadable.log
+
+# Spread of the extracted capacitance, and how much of it the routed layout itself explains (a study, not a check)
+cap-spread:
+	mkdir -p $(RC_DIR)/spread
+	python3 scripts/cap_spread.py --def $(RC_ROUTED_DEF) --spef $(RC_SLOW_SPEF) | tee $(RC_DIR)/spread/spread.txt
 
 # Hand-off views
 # Each corner's timing view is written in a run of its own.
