@@ -86,6 +86,9 @@ run 9 within 10%, layer values fitted to the global route's own lengths put
 44.9% of the long signal nets there, and the router's estimate from the
 extraction rules 38.8%. With pin capacitance added to both sides the share
 rises to 58 to 59%, which still misses. The target is open.
+``10_rebuild_pass.rst`` measures the ceiling on run 13: a table per layer
+applied to each net's exact routed lengths puts 33.5% of the long nets within
+10%, and a model that adds the routed wire density around each net 59.6%.
 
 Two kinds of net stand out. Clock nets read 14 to 22% high. Their extracted
 capacitance is a median 0.131 fF/um against 0.166 fF/um for the long signal

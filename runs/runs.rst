@@ -26,6 +26,7 @@ Run  Netlist          Reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow   
 10   48,908 / 7,722   GDS           +1.025     0          +0.113     0 / 213          0      2,286,634 (56%)       06, 08_clock_leaves
 11   48,908 / 7,722   GDS           +1.283     0          +0.134     0 / 22           0      2,360,587 (58%)       08_clock_leaves
 12   48,908 / 7,722   GDS           +1.283     0          +0.134     0 / 22           0      2,360,587 (58%)       09_clean_signoff
+13   48,908 / 7,722   GDS           +1.283     0          +0.134     0 / 22           0      2,360,587 (58%)       10_rebuild_pass
 ===  ===============  ============  =========  =========  =========  ===============  =====  ====================  ==========================
 
 Runs 1 to 3 started from one placement. Run 1's log was overwritten by a
@@ -33,6 +34,9 @@ later diagnostic run of the same stage, so its area was not kept. Run 6 was
 started twice, and its synthesis log was overwritten, so only its flop count
 is known. Run 8 stopped when global routing failed with congestion, and its
 area is that of the clock-tree stage.
+
+Run 13 is run 12 rebuilt from a clean clone of the repository, with the same sources;
+every figure repeated and its sign-off passed (``10_rebuild_pass.rst``).
 
 Run 10 is run 9's flow on the RTL as it stood after the sign-off of run 9
 (``rtl/jtp_solve.v`` and ``rtl/jtp_spreader.v`` had changed). Its only

@@ -12,9 +12,10 @@ MAC lanes (`LANES = 2`).
 
 ## Targets and results
 
-Figures are from run 12 (`runs/09_clean_signoff.rst`), a clean rebuild from a fresh checkout at the
-commit that recorded it, unless the last column names another record. Run 12 passed every check of the
-sign-off command (29 checks, the record row closed by committing `runs/signoff.csv` from it).
+Figures are from run 12 (`runs/09_clean_signoff.rst`), a clean rebuild from a fresh checkout, unless the
+last column names another record. Run 13 (`runs/10_rebuild_pass.rst`) rebuilt the same sources from a
+fresh clone at commit d1b7862 and repeated every figure; its whole sign-off ended in
+`SIGNOFF PASS jtp: 29 passed`, with `runs/signoff.csv` as committed.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -26,15 +27,18 @@ sign-off command (29 checks, the record row closed by committing `runs/signoff.c
 | Core flops behind clock gates | >= 90% | 98.6% | `make check-gating` |
 | Idle standard-cell power | <= 15% of full load | 2.9% (0.365 against 12.621 mW, typical corner, placement wires) | `make check-idle-power` |
 | Static IR drop | <= 2% per rail | 0.08%, fed at the block's TopMetal1 pins | sign-off ir |
-| Estimated net capacitance within 10% of extracted | 90% of nets > 100 um | **45.8%, open** | `make correlation`, `runs/07_layer_rc_fit.rst` |
+| Estimated net capacitance within 10% of extracted | 90% of nets > 100 um | **45.8%, open** | `make correlation`, `make cap-spread`, `runs/07_layer_rc_fit.rst`, `runs/10_rebuild_pass.rst` |
 | 200 worst endpoints: extracted setup slack vs global-route slack less margin | none below | none below (0.310 ns margin) | `make correlation` |
 | DRC and LVS with the kit's decks | clean | clean (main rules; extra and density rules not run) | sign-off drc, lvs |
 | Coverage / mutants | 90% / 26 of 30 and 14 of 20 | 99.2% lines, 97.8% branches / 29 of 30 and 17 of 20 | sign-off coverage, mutants |
 | Cells | about 32,000 planned | 48,901 synthesized, 67,531 placed (16,134 buffers, mostly hold) | sign-off size, placement |
 
-The block is **not signed off**: the capacitance correlation misses its target, and stands in
-`signoff/pending` with its figure and cause. A per-layer wire table cannot follow the coupling spread
-of this block's long nets (0.124 to 0.214 fF/um); three estimates were tried (`runs/07_layer_rc_fit.rst`).
+The sign-off command passes the block (run 13), but the hand-over is **not complete**: the capacitance
+correlation, a target that the command does not measure, misses, and stands in `signoff/pending` with its
+figure and cause. The extracted capacitance of this block's long nets spreads from 0.124 to 0.209 fF/um
+with the coupling to their neighbours. Three estimates were tried (`runs/07_layer_rc_fit.rst`), and even
+a table per layer on the exact routed lengths would put only 33.5% of the long nets within 10%, or 59.6%
+with the routed wire density added (`runs/10_rebuild_pass.rst`).
 The block is about 1.5 times the planned cell count because the kit has no full-adder cell and the
 lanes, the spreader and the reciprocal square root hold thirteen 16x16 multipliers. The kit's extra DRC rules and density rules were
 not run. The RTL is frozen (see the specification's "RTL freeze"). `jtp` is the only level, so its own
@@ -69,7 +73,7 @@ You need these installed tools:
 | `tests/cases/` | generated test vectors and the bad inputs of the own checks |
 | `constraints/` | constraints of the `func` and `shift` modes |
 | `flow/` | technology set-up, floorplan, power grid, scan, placement, clock tree, routing and GDS stages |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the capacitance study |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and run records |
