@@ -582,8 +582,14 @@ redo these:
   launch trades that for half a period of setup on the request paths (the specification, "Clocking").
   Measure how far your SRAM inputs' estimate errs, and note that ``add_sram_hold_margin`` expects exactly
   seven SRAM clock pins named ``u_*.gen_macro.u_macro/A_CLK``.
-- Check that the SRAM Liberty views still give A_DOUT a maximum capacitance of 6.4e-14 pF.
-  ``flow/corners.tcl`` mends that value in copies of the views and stops if it is not there.
+- Check which SRAM Liberty you read. The flow platform's copy (``$FLOW_HOME/platforms/ihp-sg13g2/lib``),
+  which this flow and the sign-off both read, gives A_DOUT a maximum capacitance of 6.4e-14 pF, and
+  ``flow/corners.tcl`` mends that value to 0.064 pF in copies of the views and stops if it is not there.
+  The kit's own copy under ``$PDK_ROOT/ihp-sg13g2/libs.ref`` already gives 0.064 pF, so the mend stops the
+  flow if you move to the kit's views. The kit's standard-cell Liberty is also a later revision than the
+  platform's, and its technology LEF differs in the pitch of TopMetal1, a spacing table on TopMetal2 and
+  more (*Integration notes*, "Known limits"). After such a move, redo the technology set-up and the layer
+  RC fit.
 - Rewrite the floorplan. The macro columns, wrapper names, channel heights, pin regions and grid pitches
   in ``flow/floorplan.tcl``, ``flow/pdn.tcl`` and ``flow/settings.tcl`` are this block's. Only the die
   size follows the netlist. Put every stream's pins in the channel of the memories that it writes.

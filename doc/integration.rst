@@ -484,6 +484,15 @@ Known limits
   read tighter than the block's own timing.
 - The sign-off's equivalence checks compare the netlist with ``scan_en`` at 0 only, and not the scan
   outputs.
-- The kit's SRAM Liberty gives the ``A_DOUT`` pins a maximum capacitance of 6.4e-14 pF, which no cell
-  can meet. Each ``A_DOUT`` drives only the capture register beside it, so the constraints set 0.064 pF
-  on these pins and the sign-off configuration lists them as exceptions.
+- The flow platform's copy of the SRAM Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), which the flow
+  and the sign-off both read, gives the ``A_DOUT`` pins a maximum capacitance of 6.4e-14 pF, which no cell
+  can meet. The kit's own copy in ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib`` gives 0.064 pF, the
+  last load of the pins' own tables. Each ``A_DOUT`` drives only the capture register beside it, so the
+  constraints set 0.064 pF on these pins and the sign-off configuration lists them as exceptions. The flow
+  and the sign-off read the platform's Liberty and LEF views throughout. The kit's standard-cell Liberty
+  is a later revision than the platform's (0.1.4 against 0.1.3, with other timing tables and pin
+  capacitances). The technology LEFs carry no revision stamp. The kit's differs from the platform's in the
+  pitch of TopMetal1 (3.28 um, its width plus its spacing, against 2.28 um), in a spacing table on
+  TopMetal2 that the platform's lacks, in the wire extension of 0.10 um on Metal2 that only the platform's
+  has, and in the names and enclosures of the generated via rules from Metal5 to TopMetal1 and from
+  TopMetal1 to TopMetal2.

@@ -219,6 +219,11 @@ writes, and bits not listed read 0. LANES is 2 in this design.
      - WO
      - A write of any value copies the staging set into the pending set in
        one clk cycle and sets PENDING. Reads return 0.
+   * - 0x018
+     - GAIN
+     - RO
+     - [14:0] G, [22:16] eg, [31:24] slot number, all of the last processed
+       slot (release 1.1). See the table below.
    * - 0x020
      - USERS
      - RW, staging
@@ -296,12 +301,68 @@ are ignored.
      - number of the last processed slot
 
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. DROP_MASK,
-SLOT_NUMBER and SLOT_CYCLES change in the cycle a slot becomes ready. DROP and
-SAT are set in that cycle at the latest, and may be set earlier, during the
-factor or the solve. FRAME is set by the cycle after the stream's last word at
+SLOT_NUMBER, SLOT_CYCLES and GAIN change in the cycle a slot becomes ready.
+DROP and SAT are set in that cycle at the latest, and may be set earlier,
+during the factor or the solve. FRAME is set by the cycle after the stream's last word at
 the latest. SAT tells you that the slot's chips differ from zero forcing,
 because its users differ too much in channel energy for the chosen A and
 symbol level.
+
+GAIN
+----
+
+Release 1.1 adds the read-only register GAIN at 0x018. It holds the gain of
+the last processed slot, ``g = G * 2^(eg - 15)``, by which the slot's
+zero-forcing solution is scaled to reach the amplitude A (TX_AMPLITUDE).
+Address 0x01C is unmapped. In release 1.0, 0x018 is unmapped as well and
+reads 0.
+
+.. list-table:: GAIN (0x018)
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Bits
+     - Name
+     - Content
+   * - 14:0
+     - G
+     - mantissa of the gain, unsigned, 0 to 32766
+   * - 15
+     -
+     - 0
+   * - 22:16
+     - EG
+     - exponent of the gain eg, 7-bit two's complement, -4 to 35
+   * - 23
+     -
+     - 0
+   * - 31:24
+     - SLOT_NUMBER
+     - number of the slot that G and eg belong to
+
+G lies between A/2 and A, and the size of g is carried by eg. g falls as the
+slot's forward-solve energy rises, so at a given amplitude and symbol level a
+low g (a low eg) marks an ill-conditioned user set, one close to setting
+STATUS.SAT. Symbols at twice the level give eg one lower and, apart from
+rounding, the same G. A slot whose energy is 0, such as one with every user
+dropped, gives G = 0 and eg = 0. For example, a read of 0x057F38CC gives
+slot 5, eg = -1 and G = 14540, so g = 14540 x 2^-16 = 0.222. The formulas
+and the range of eg are derived in *jtp joint-transmission precoder:
+specification*, "Scale" and "Range of eg".
+
+You read GAIN after each slot for the transmit power records. One read gives
+G, eg and the number of the slot that they belong to, so no second read is
+needed to pair them. GAIN follows these rules:
+
+* All three fields change together in the cycle a slot becomes ready, with
+  SLOT_CYCLES and STATUS.SLOT_NUMBER, and otherwise only at rst_n.
+  GAIN.SLOT_NUMBER then equals STATUS.SLOT_NUMBER.
+* A read performed in the cycle of the change returns the value from before
+  it, as a read of SLOT_CYCLES or STATUS does. A read in any later cycle
+  returns the new value.
+* GAIN is 0 after rst_n and stays 0 until the first slot after the reset has
+  been processed.
+* reg_rst_n alone leaves GAIN as it is.
 
 
 Normal operation
@@ -499,7 +560,7 @@ act directly.
      - Outcome
    * - rst_n alone
      - Every bank is freed and every slot dropped. STROBE_COUNT, CONTROL,
-       the staging and pending sets, STATUS and SLOT_CYCLES become 0.
+       the staging and pending sets, STATUS, SLOT_CYCLES and GAIN become 0.
        est_ready, sym_ready, chip_valid and chip_slot_ready are low and
        chip_data is 0. Strobes and stream words are ignored. A register
        request is not acknowledged, waits, and is performed after the reset

@@ -277,11 +277,53 @@ Scale
              eg = 16 - k
     eb = min(eg, 0),  ec = max(eg, 0)
 
-A is TX_AMPLITUDE. The negative part of the exponent (eb) is applied in back
-substitution and the positive part (ec) in the output rounding of the
-spreader, so that x keeps its scale when g is large. Because E is below 2^40
-and s is at most 24, eg is never below -4. With every user dropped,
-E is 0 and every chip of the slot is 0.
+A is TX_AMPLITUDE. The gain of the slot is ``g = G * 2^(eg - 15)``, which is
+``A / sqrt(E * 2^(s - 25))`` to within the rounding of the core. Y lies
+between 2^14 and 2^15, so G is a mantissa between A/2 and A and the size of g
+is carried by eg. g falls as the forward-solve energy rises. At a given
+amplitude and symbol level, a low g (a low eg) therefore marks an
+ill-conditioned user set, one close to setting STATUS.SAT. Symbols at twice
+the level give eg one lower and, apart from the rounding of y, the same G.
+
+The negative part of the exponent (eb) is applied in back substitution and
+the positive part (ec) in the output rounding of the spreader, so that x
+keeps its scale when g is large. With every user dropped, E is 0, G and eg
+are 0 and every chip of the slot is 0.
+
+From release 1.1, G, eg and the number of the last processed slot can be read
+in the register GAIN (*jtp interface*, "GAIN").
+
+Range of eg
+-----------
+
+eg lies between -4 and 35. For a non-zero E the normalization above takes
+``V = E`` and ``p = s - 25``, so ``k = ceil((bitlen(E) + s - 25) / 2)`` and
+``eg = 16 - k``.
+
+The lower end comes from the largest E and s. Every ``|y|^2`` is at most
+2^31 and E sums at most 2 x 22 x 8 = 352 of them, so E is below 2^40 and
+bitlen(E) is at most 40. Every diagonal of R0 sums at most 8 x 31 = 248
+values of ``|B|^2``, each at most 2^31, so maxdiag is below 2^39 and s is at
+most 39 - 15 = 24. Then ``k <= ceil((40 + 24 - 25) / 2) = 20`` and eg is at
+least -4.
+
+The upper end comes from the smallest non-zero E and s. E can be non-zero
+only if some user is kept, which needs a non-zero maxdiag, because with
+maxdiag = 0 every D is 0 and every user is dropped. R0 is exact, so the
+smallest non-zero maxdiag is 1, and s is at least 1 - 15 = -14. E is a sum
+of integer squares, so its smallest non-zero value is 1. Then
+``k >= ceil((1 - 14 - 25) / 2) = -19`` and eg is at most 35.
+
+The upper end is reached. Take K = 1 and one antenna with a single real tap
+at delay 0. A tap of 4 LSB gives 16 values of B of 1 LSB, at u = 0 to 15, so
+maxdiag = 16, s = -10, D = 16384 and INV = 2896. One symbol of 1 LSB then
+gives y = 1, E = 1, ``k = ceil((1 - 10 - 25) / 2) = -17`` and eg = 33. A tap
+of 2 LSB with a code whose chip 0 is +1 and whose other chips are -1 leaves a
+single B of 1 LSB, so maxdiag = 1 and s = -14. D and INV are as before, and
+the same symbol gives E = 1, k = -19 and eg = 35.
+
+eg is held in 7 bits of two's complement, which cover -64 to 63, so the
+reciprocal square root unit and the GAIN register hold the whole range.
 
 Back substitution
 -----------------
@@ -964,6 +1006,8 @@ RTL       The RTL frozen at commit 1905de9, signed off in runs 12 and 13.
 1.0       Release 1.0: the layout of run 18 (stream pins in their channels, hold repaired after global
           routing and in the routed ECO stage, margins from runs 14 and 16), built from commit 4b7f030
           and signed off in run 19 (``runs/14_release.rst``). The capacitance correlation stays open.
+1.1       Release 1.1: the slot gain register GAIN at 0x018, made as a functional ECO on the routed
+          layout of release 1.0.
 ========  ============================================================================================
 
 
