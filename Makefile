@@ -155,9 +155,12 @@ doc/layout.png: $(FINAL_DIR)/picture.sha256
 picture: doc/layout.png
 
 # Floorplan and scan targets
-check-floorplan: $(PLACE_OUTPUTS) $(FLOORPLAN_DIR)/jtp.def
-	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/jtp.def --placed $(PLACE_DIR)/jtp_placed.def \
-		--chains $(PLACE_DIR)/chains.txt --tech $(TECH_DIR)/tech.tcl
+FLOORPLAN_PLACED ?= $(PLACE_DIR)/jtp_placed.def
+FLOORPLAN_CHAINS ?= $(PLACE_DIR)/chains.txt
+
+check-floorplan: $(PLACE_OUTPUTS) $(FLOORPLAN_DIR)/jtp.def $(FLOORPLAN_PLACED) $(FLOORPLAN_CHAINS)
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/jtp.def --placed $(FLOORPLAN_PLACED) \
+		--chains $(FLOORPLAN_CHAINS) --tech $(TECH_DIR)/tech.tcl
 
 # The check must fail on a placement with one macro flipped, and on one with an estimate pin out of its channel.
 check-floorplan-bad: $(PLACE_OUTPUTS) $(FLOORPLAN_DIR)/jtp.def
@@ -185,17 +188,26 @@ ci:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) eco1-sources
+	$(SIGNOFF) run signoff/jtp_eco1.toml --only lock,design,bench -j 4 --out build/signoff_ci_eco1
 
 # Whole sign-off from the sources
-# Build every view, then run the project's own checks and the sign-off command, each even if the other fails.
-# Keep the sign-off command off the lines that hold $(MAKE), since make -n runs those lines.
-signoff: gds
+# Build every view of both releases, then run the project's own checks and the sign-off command on each, every step
+# even if another fails. Keep the sign-off command off the lines that hold $(MAKE), since make -n runs those lines.
+SIGNOFF_STEPS := views own_checks signoff correlation eco1_views eco1_checks eco1_signoff eco1_equivalence eco1_correlation
+
+signoff: gds eco1
 	$(MAKE) --no-print-directory views; echo $$? > $(FINAL_DIR)/views.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(FINAL_DIR)/own_checks.status
 	$(SIGNOFF) run signoff/jtp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(FINAL_DIR)/signoff.status
 	$(MAKE) --no-print-directory correlation; echo $$? > $(FINAL_DIR)/correlation.status
-	@for step in views own_checks signoff correlation; do echo "$$step exit $$(cat $(FINAL_DIR)/$$step.status)"; done
-	@test "$$(cat $(FINAL_DIR)/views.status $(FINAL_DIR)/own_checks.status $(FINAL_DIR)/signoff.status $(FINAL_DIR)/correlation.status | tr -d '\n')" = 0000
+	$(MAKE) --no-print-directory eco1-views; echo $$? > $(FINAL_DIR)/eco1_views.status
+	$(MAKE) --no-print-directory eco1-checks; echo $$? > $(FINAL_DIR)/eco1_checks.status
+	$(SIGNOFF) run signoff/jtp_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(FINAL_DIR)/eco1_signoff.status
+	$(MAKE) --no-print-directory eco1-equivalence; echo $$? > $(FINAL_DIR)/eco1_equivalence.status
+	$(MAKE) --no-print-directory eco1-correlation; echo $$? > $(FINAL_DIR)/eco1_correlation.status
+	@for step in $(SIGNOFF_STEPS); do echo "$$step exit $$(cat $(FINAL_DIR)/$$step.status)"; done
+	@test "$$(cat $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS))) | tr -d '\n')" = 000000000
 
 FORCE:
 
@@ -311,3 +323,122 @@ views: $(FINAL_DIR)/jtp.gds
 views-commit: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# ---------------------------------------------------------------------------
+# Release 1.1: the slot gain register, added by functional ECO on the routed layout of release 1.0
+# ---------------------------------------------------------------------------
+
+include eco/eco1.mk
+include tools/eco1.mk
+
+ECO1_ROUTE_DIR ?= $(ECO1_DIR)/route
+ECO1_ECO_DIR ?= $(ECO1_DIR)/eco
+ECO1_FINAL_DIR ?= $(ECO1_DIR)/final
+ECO1_CHECKS_DIR ?= $(ECO1_DIR)/checks
+ECO1_EDIT_INPUTS := flow/eco1.tcl flow/eco1_edit.tcl $(STAGE_FILES) $(FINAL_DIR)/jtp.odb $(PLACE_DIR)/chains.txt \
+	$(ECO1_SYNTH_DIR)/jtp.v
+ECO1_EDIT_OUTPUTS := $(addprefix $(ECO1_ROUTE_DIR)/,jtp_routed.odb jtp_routed.def chains.txt)
+ECO1_ECO_INPUTS := flow/eco.tcl $(STAGE_FILES) $(ECO1_ROUTE_DIR)/jtp_routed.odb
+ECO1_FINAL_INPUTS := flow/final.tcl $(STAGE_FILES) $(ECO1_ECO_DIR)/jtp_eco.odb
+ECO1_FINAL_OUTPUTS := $(addprefix $(ECO1_FINAL_DIR)/,jtp.odb jtp.def jtp.v jtp_power.v jtp.sdc jtp.spef jtp_slow.spef \
+	jtp_fast.spef)
+ECO1_GDS_INPUTS := flow/gds.py $(ECO1_FINAL_DIR)/jtp.def
+
+.PHONY: eco1 eco1-gds eco1-views eco1-views-commit eco1-checks eco1-correlation eco1-picture
+
+$(ECO1_ROUTE_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(ECO1_EDIT_INPUTS)) FORCE
+	$(call stamp,$(ECO1_EDIT_INPUTS))
+
+$(ECO1_ECO_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(ECO1_ECO_INPUTS)) FORCE
+	$(call stamp,$(ECO1_ECO_INPUTS))
+
+$(ECO1_FINAL_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(ECO1_FINAL_INPUTS)) FORCE
+	$(call stamp,$(ECO1_FINAL_INPUTS))
+
+$(ECO1_FINAL_DIR)/gds_inputs.sha256: $(ECO1_GDS_INPUTS) FORCE
+	$(call stamp,$(ECO1_GDS_INPUTS))
+
+# Add the new cells on the locked layout, stitch the chains again and route the changed nets
+$(ECO1_EDIT_OUTPUTS) &: $(ECO1_ROUTE_DIR)/inputs.sha256
+	rm -f $(ECO1_EDIT_OUTPUTS)
+	ECO1_START=$(FINAL_DIR)/jtp.odb ECO1_CHAINS=$(PLACE_DIR)/chains.txt ECO1_NETLIST=$(ECO1_SYNTH_DIR)/jtp.v \
+		ROUTE_DIR=$(ECO1_ROUTE_DIR) $(PNR) $(PNR_FLAGS) -exit flow/eco1.tcl 2>&1 | tee $(ECO1_ROUTE_DIR)/eco1.log \
+		|| { rm -f $(ECO1_EDIT_OUTPUTS); exit 1; }
+
+# Repair timing on the extracted result with the flow's routed ECO stage, and check it in a second session
+$(ECO1_ECO_DIR)/jtp_eco.odb: $(ECO1_ECO_DIR)/inputs.sha256
+	rm -f $@
+	ROUTE_DIR=$(ECO1_ROUTE_DIR) ECO_DIR=$(ECO1_ECO_DIR) $(PNR) $(PNR_FLAGS) -exit flow/eco.tcl 2>&1 \
+		| tee $(ECO1_ECO_DIR)/eco.log || { rm -f $@; exit 1; }
+	ECO_CHECK=1 ROUTE_DIR=$(ECO1_ROUTE_DIR) ECO_DIR=$(ECO1_ECO_DIR) $(PNR) $(PNR_FLAGS) -exit flow/eco.tcl 2>&1 \
+		| tee $(ECO1_ECO_DIR)/eco_check.log || { rm -f $@; exit 1; }
+
+$(ECO1_FINAL_OUTPUTS) &: $(ECO1_FINAL_DIR)/inputs.sha256
+	rm -f $(ECO1_FINAL_OUTPUTS)
+	ECO_DIR=$(ECO1_ECO_DIR) FINAL_DIR=$(ECO1_FINAL_DIR) $(PNR) $(PNR_FLAGS) -exit flow/final.tcl 2>&1 \
+		| tee $(ECO1_FINAL_DIR)/final.log || { rm -f $(ECO1_FINAL_OUTPUTS); exit 1; }
+
+$(ECO1_FINAL_DIR)/jtp.gds: $(ECO1_FINAL_DIR)/gds_inputs.sha256
+	rm -f $@
+	$(GDS_PYTHON) flow/gds.py $(ECO1_FINAL_DIR)/jtp.def $@ 2>&1 | tee $(ECO1_FINAL_DIR)/gds.log || { rm -f $@; exit 1; }
+
+eco1: $(ECO1_FINAL_DIR)/jtp.gds
+
+# Hand-off views of release 1.1, each corner in a run of its own
+ECO1_VIEWS_DIR ?= $(ECO1_FINAL_DIR)/views
+ECO1_COMMITTED_VIEWS_DIR ?= views/release_1.1
+
+eco1-views: $(ECO1_FINAL_DIR)/jtp.gds
+	rm -rf $(ECO1_VIEWS_DIR)
+	mkdir -p $(ECO1_VIEWS_DIR)/work
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner FINAL_DIR=$(ECO1_FINAL_DIR) VIEWS_DIR=$(ECO1_VIEWS_DIR) $(PNR) $(PNR_FLAGS) -exit flow/views.tcl 2>&1 \
+			| tee $(ECO1_VIEWS_DIR)/work/$$corner.log || exit 1; \
+	done
+	cd $(ECO1_VIEWS_DIR) && for file in $(COMMITTED_VIEWS) jtp.gds jtp.v jtp_power.v jtp.spef jtp_func.sdc jtp_shift.sdc README.txt; do \
+		test -s $$file || { echo "views: FAIL: $(ECO1_VIEWS_DIR)/$$file is missing"; exit 1; }; \
+	done
+
+eco1-views-commit: eco1-views
+	mkdir -p $(ECO1_COMMITTED_VIEWS_DIR)
+	cp $(addprefix $(ECO1_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(ECO1_COMMITTED_VIEWS_DIR)/
+
+# Own checks on the ECO layout, each run even when an earlier one fails
+ECO1_SCAN_DIR ?= $(ECO1_DIR)/scan
+ECO1_RTL = $(sort $(wildcard $(ECO1_DIR)/src/rtl/*.v))
+ECO1_CHECKS = check-xprop check-scan check-gating check-idle-power check-floorplan check-clock-tree
+ECO1_CHECK_FLAGS = CHECKS_DIR=$(ECO1_CHECKS_DIR) CHECK_PLACE_DIR=$(ECO1_SCAN_DIR) CHECK_FINAL_DIR=$(ECO1_FINAL_DIR) \
+	SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL)" \
+	GATING_NETLIST=$(ECO1_FINAL_DIR)/jtp.v \
+	POWER_NETLIST_IN=$(ECO1_FINAL_DIR)/jtp.v POWER_DEF_IN=$(ECO1_FINAL_DIR)/jtp.def \
+	POWER_SPEF_IN=$(ECO1_FINAL_DIR)/jtp.spef CLOCK_CHECK_DIR=$(ECO1_CHECKS_DIR)/clock \
+	FLOORPLAN_PLACED=$(ECO1_FINAL_DIR)/jtp.def FLOORPLAN_CHAINS=$(ECO1_ROUTE_DIR)/chains.txt
+
+# The scan check reads the layout netlist beside its chain order
+$(ECO1_SCAN_DIR)/jtp_placed.v $(ECO1_SCAN_DIR)/chains.txt &: $(ECO1_FINAL_DIR)/jtp.v $(ECO1_ROUTE_DIR)/chains.txt
+	mkdir -p $(ECO1_SCAN_DIR)
+	cp $(ECO1_FINAL_DIR)/jtp.v $(ECO1_SCAN_DIR)/jtp_placed.v
+	cp $(ECO1_ROUTE_DIR)/chains.txt $(ECO1_SCAN_DIR)/chains.txt
+
+eco1-checks: $(ECO1_FINAL_DIR)/jtp.gds $(ECO1_SCAN_DIR)/jtp_placed.v $(ECO1_SYNTH_DIR)/jtp.v
+	@status=0; results=""; \
+	for check in $(ECO1_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check $(ECO1_CHECK_FLAGS); then results="$$results$$check pass\n"; \
+		else results="$$results$$check FAIL\n"; status=1; fi; \
+	done; \
+	printf "\nown checks on the release 1.1 layout:\n$$results"; exit $$status
+
+# Picture of the ECO layout with the new cells marked, cut to eight colours
+doc/eco1_layout.png: scripts/eco1_picture.py $(ECO1_FINAL_DIR)/jtp.gds $(ECO1_FINAL_DIR)/jtp.def
+	$(GDS_PYTHON) scripts/eco1_picture.py --gds $(ECO1_FINAL_DIR)/jtp.gds --def $(ECO1_FINAL_DIR)/jtp.def --out $@ \
+		'eco1_*' 'u_control.last_gain*' 'u_control.last_exponent*'
+	$(IMAGEMAGICK) $@ -colors 8 $@
+
+eco1-picture: doc/eco1_layout.png
+
+# Both correlation figures on the ECO layout
+eco1-correlation:
+	$(MAKE) --no-print-directory correlation RC_DIR=$(ECO1_DIR)/rc RC_RUN="the release 1.1 layout in $(ECO1_FINAL_DIR)" \
+		RC_GLOBAL_DB=$(ECO1_ROUTE_DIR)/jtp_routed.odb RC_ROUTED_DB=$(ECO1_FINAL_DIR)/jtp.odb \
+		RC_ROUTED_DEF=$(ECO1_FINAL_DIR)/jtp.def RC_SLOW_SPEF=build/signoff/jtp_eco1/parasitics/slow_1p08V_125C.spef \
+		RC_FAST_SPEF=build/signoff/jtp_eco1/parasitics/fast_1p32V_m40C.spef
