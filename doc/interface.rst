@@ -341,10 +341,13 @@ reads 0.
      - number of the slot that G and eg belong to
 
 G lies between A/2 and A, and the size of g is carried by eg. g falls as the
-slot's forward-solve energy rises, so at a given amplitude and symbol level a
-low g (a low eg) marks an ill-conditioned user set, one close to setting
-STATUS.SAT. Symbols at twice the level give eg one lower and, apart from
-rounding, the same G. A slot whose energy is 0, such as one with every user
+slot's forward-solve energy rises, and it also falls as the channels grow
+stronger, because the energy is measured after the Gram scaling by 2^-s. A low
+g (a low eg) marks an ill-conditioned user set, one close to setting
+STATUS.SAT, only against slots with the same amplitude, symbol level and
+channel scaling. Symbols at twice the level give eg one lower and, apart from
+rounding, the same G. Channels at four times the amplitude give the same G and
+eg two lower. A slot whose energy is 0, such as one with every user
 dropped, gives G = 0 and eg = 0. For example, a read of 0x057F38CC gives
 slot 5, eg = -1 and G = 14540, so g = 14540 x 2^-16 = 0.222. The formulas
 and the range of eg are derived in *jtp joint-transmission precoder:
@@ -363,6 +366,15 @@ needed to pair them. GAIN follows these rules:
 * GAIN is 0 after rst_n and stays 0 until the first slot after the reset has
   been processed.
 * reg_rst_n alone leaves GAIN as it is.
+
+GAIN belongs to the last processed slot, whether that slot then goes on air or
+is discarded (STATUS.DISCARD). Each slot that becomes ready replaces it, so
+read GAIN before the next slot becomes ready, which can be as soon as one
+processing time after the strobe that put the slot on air. Poll
+STATUS.SLOT_NUMBER, and pair the GAIN of a slot with its UNDERRUN and DISCARD
+bits. After rst_n, GAIN reads 0 until a slot is ready. A slot 0 with every
+user dropped also reads 0, so tell the two apart by SLOT_CYCLES, which is
+non-zero once a slot has been processed.
 
 
 Normal operation

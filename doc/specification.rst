@@ -280,10 +280,14 @@ Scale
 A is TX_AMPLITUDE. The gain of the slot is ``g = G * 2^(eg - 15)``, which is
 ``A / sqrt(E * 2^(s - 25))`` to within the rounding of the core. Y lies
 between 2^14 and 2^15, so G is a mantissa between A/2 and A and the size of g
-is carried by eg. g falls as the forward-solve energy rises. At a given
-amplitude and symbol level, a low g (a low eg) therefore marks an
-ill-conditioned user set, one close to setting STATUS.SAT. Symbols at twice
-the level give eg one lower and, apart from the rounding of y, the same G.
+is carried by eg. g falls as the forward-solve energy rises. The energy is
+measured on the Gram matrix scaled by 2^-s, so the channel strength enters g
+through s as well: channels at four times the amplitude raise s by 4 and give
+the same G with eg two lower (cases ``amp_weak`` and ``amp_strong``). A low g
+therefore marks an ill-conditioned user set, one close to setting STATUS.SAT,
+only against slots with the same amplitude, symbol level and s. Symbols at
+twice the level give eg one lower and, apart from the rounding of y, the
+same G.
 
 The negative part of the exponent (eb) is applied in back substitution and
 the positive part (ec) in the output rounding of the spreader, so that x
