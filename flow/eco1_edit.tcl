@@ -329,8 +329,10 @@ proc eco_add_read_terms {flops} {
     eco_gate sg13g2_nor4_1 eco1_decode_high $place [list A [lindex $word 10] B [lindex $word 11] C [lindex $word 12] D [lindex $word 13] Y $zero_high]
     eco_gate sg13g2_and4_1 eco1_decode_hit $place [list A $zero_low B $zero_middle C $zero_high D [lindex $word 1] X $word_hit]
     eco_gate sg13g2_nor2b_1 eco1_decode_read $place [list A [eco_q u_regs.captured_write] B_N [eco_q u_regs.access] Y $read_access]
+    set gain_read [eco_make_net eco1_gain_read]
+    eco_gate sg13g2_and3_1 eco1_decode_gain $place [list A $word_hit B [lindex $word 2] C $read_access X $gain_read]
 
-    # Add one AND-OR term in front of each response bit, grouped by place under a select driver each
+    # Add one AND-OR term in front of each response bit, grouped by place under a select buffer each
     set bits {}
     dict for {bit field} $fields {
         set response [eco_register "u_regs.response_rdata\[$bit\]"]
@@ -344,7 +346,7 @@ proc eco_add_read_terms {flops} {
         set members [lrange $bits [expr {round($group * $size)}] [expr {round(($group + 1) * $size) - 1}]]
         set select [eco_make_net eco1_select_$group]
         set centre [eco_centroid [lmap member $members { lrange $member 3 4 }]]
-        eco_gate sg13g2_and3_1 eco1_select_gate_$group $centre [list A $word_hit B [lindex $word 2] C $read_access X $select]
+        eco_gate sg13g2_buf_2 eco1_select_buffer_$group $centre [list A $gain_read X $select]
         foreach member $members {
             lassign $member bit field response x y
             set old [[$response findITerm D] getNet]

@@ -22,17 +22,17 @@ keep = ["pins", "pin_order", "outline", "placement"]
 figure = "cells_moved"
 max = 0
 
-# Twice the 61 cells that the edit adds (22 capture flops, 9 decode gates and 30 read-data terms), which leaves room for
+# Twice the 62 cells that the edit adds (22 capture flops, 10 decode gates and buffers, 30 read-data terms), which leaves room for
 # the delay cells that the routed ECO stage may add on the new paths
 [[goal]]
 figure = "cells_added"
-max = 122
+max = 124
 
-# Twice the 301 nets whose pins the edit changes (the new cells' nets, the loads added to release 1.0 nets and 151 scan
+# Twice the 302 nets whose pins the edit changes (the new cells' nets, the loads added to release 1.0 nets and 151 scan
 # inputs), which leaves room for the neighbours that the router takes up and routes again
 [[goal]]
 figure = "nets_rerouted"
-max = 602
+max = 604
 
 [[mode]]
 name = "func"
