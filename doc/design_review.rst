@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan of the block was reviewed four times, each review working from the requirements and the plan
-alone. Each row below is a fault that the review showed with a worked case. The fix is
+The plan of the block was reviewed four times before release 1.0, and its release 1.1 change twice, each
+review working from the requirements and the plan alone (the second review of release 1.1 also had the
+changed specification). Each row below is a fault that the review showed with a worked case. The fix is
 now part of the specification, and the last column names the testbench run (``+test=...``), model check or
 layout run that covers it. A row marked *open* is not yet covered.
 
@@ -305,3 +306,131 @@ rebuilt run 18.
        ``make signoff`` rebuilds.
      - ``runs/12_routed_eco.rst``.
 
+
+Release 1.1, first review
+-------------------------
+
+The first review of the slot gain register read the plan of the change against release 1.0's specification.
+Its fixes were made in the plan before the change was specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 5.1
+     - A field of 6 bits for eg reads 33 as -31. K = 1, one tap of 4 LSB and one symbol of 1 LSB give
+       s = -10, E = 1 and eg = 33.
+     - medium
+     - eg in bits 22:16, 7 bits as the reciprocal square root unit holds it, range -4 to 35 (the
+       specification, "Range of eg").
+     - ``+test=gain``: cases ``eg_high`` (eg 33), ``eg_max`` (eg 35) and ``eg_min`` (eg -4) read back and
+       compared with the model.
+   * - 5.2
+     - New flops stitched into the two nearest chains leave them 10 and 11 flops longer than the rest,
+       and a clk flop in the reg_clk part of a chain needs a lockup latch.
+     - medium
+     - The new flops go into the clk part of the chains only, and boundary flops move between
+       neighbouring chains until the eight lengths differ by one at most.
+     - ``make eco1-checks``: scan shift through all eight chains and the chain balance of the floorplan check
+       on the ECO layout (eight chains of 968 flops).
+   * - 5.3
+     - Timing repair after the ECO may resize, move or remove cells of release 1.0, as the routed ECO stage
+       of run 17 did (219 added, 66 resized, 3 removed).
+     - medium
+     - Every cell of release 1.0 is locked and dont_touch, so repair can only add buffers and delay cells.
+     - Sign-off frozen check of ``jtp_eco1`` (cells moved, removed and resized 0) with the goal cells_moved 0.
+   * - 5.4
+     - The reason given for GAIN misread G: symbols at twice the level give the same G and eg one lower,
+       and G lies between A/2 and A, so a threshold on G near its top never fires.
+     - medium
+     - The specification states that g = G 2^(eg - 15) falls as the forward energy rises.
+     - ``+test=gain`` (case ``amp_double``: same G, eg one lower) and ``+test=power`` (``amp_weak``
+       against ``amp_strong``).
+   * - 5.5
+     - A GAIN read cannot be tied to its slot: a STATUS read shows slot n, slot n+1 becomes ready before
+       the GAIN read, and slot n+1's gain is recorded against slot n.
+     - low
+     - GAIN carries the slot number in bits 31:24.
+     - ``+test=gain_sweep``: reads moved a cycle at a time across the change return the old or the new
+       value whole, with the number of the slot whose G and eg they carry.
+
+Release 1.1, second review
+--------------------------
+
+The second review read the requirements, the plan of the change and the changed specification and
+interface, and no other file. Rows 6.1 and 6.2 concern the ECO method, which the ECO stage
+(``flow/eco1.tcl``) was changed for before it was run on the release database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 6.1
+     - The database refuses to reconnect a pin of a dont_touch cell, so marking every cell of release 1.0
+       before the edit stops the read-data terms and the chain stitching, and hold repair after it can only
+       add delay cells where a new cell drives the path.
+     - high
+     - The ECO stage locks the cells of release 1.0 before the edit and marks them dont_touch after it.
+       A hold miss between two cells of release 1.0 (a rewired scan link) could still not be repaired by the
+       flow's routed ECO stage.
+     - Run 20: the routed ECO stage found no violation (hold +0.073 ns in both modes), so no repair was
+       needed. *Open*: no case with a hold miss between two release 1.0 cells was tried.
+   * - 6.2
+     - "The nearest leaf of the clk tree" is almost surely gated by another enable: on the lane tree the
+       GAIN flops get no edge in the cycle the slot becomes ready, and GAIN shows the slot before. New
+       flops straight on an ungated leaf are clocked about 1.1 ns early at the slow corner.
+     - high
+     - The new flops hang on the leaves of the clock gate that clocks SLOT_CYCLES and
+       STATUS.SLOT_NUMBER (``u_control.u_result_gate``), as synthesis of the patched RTL puts them.
+     - Sign-off equiv of ``jtp_eco1`` (every register's clock proved equal to the resynthesized netlist),
+       eqcheck of the ECO netlist against the patched RTL, clock insertion and skew on the ECO layout
+       (``make eco1-checks``).
+   * - 6.3
+     - With every user dropped the reciprocal square root unit might never run and keep the previous
+       slot's G and eg.
+     - medium
+     - None needed: the solve runs its scale step with E = 0 and the unit writes G = 0 and eg = 0.
+     - ``+test=drop``: GAIN reads 0x04000000 and 0x05000000 for the two slots with every user dropped.
+   * - 6.4
+     - A low eg does not mark an ill-conditioned set by itself, because the channel strength enters eg
+       through s: a tap of 64 LSB in place of 4 LSB gives the same G with eg 29 in place of 33.
+     - medium
+     - The specification and the interface compare g only between slots with the same amplitude, symbol
+       level and channel scaling.
+     - ``+test=power``: ``amp_weak`` (channels at a quarter of the amplitude) gives the same G as
+       ``amp_strong`` and eg two higher.
+   * - 6.5
+     - GAIN follows processed slots: a slot discarded after an underrun replaces it, and the next slot can
+       replace it before the last one has gone on air.
+     - medium
+     - The interface states that GAIN belongs to the last processed slot, discarded ones included, and
+       that software reads it before the next slot becomes ready and pairs it with UNDERRUN and DISCARD.
+     - ``+test=underrun``: GAIN read and compared with the model after every slot, the discarded one
+       included.
+   * - 6.6
+     - GAIN[31:24] as new flops would copy STATUS.SLOT_NUMBER, with 8 more scan flops.
+     - low
+     - GAIN[31:24] is read from the STATUS.SLOT_NUMBER register, and 22 flops are added.
+     - Sign-off equiv of ``jtp_eco1`` (7,744 registers, none unmatched).
+   * - 6.7
+     - After a core reset GAIN reads 0, as it does for a slot 0 with every user dropped.
+     - low
+     - The interface says so, and that SLOT_CYCLES tells the two apart.
+     - ``+test=resets`` and ``+test=gain`` (GAIN 0 after rst_n), ``+test=drop``.
+   * - 6.8
+     - Moving boundary flops can put a reg_clk flop into the clk part of a chain without a lockup latch,
+       and the checks would still read release 1.0's chain order.
+     - low
+     - Only clk flops between two clk flops move, and the ECO writes its own chain order
+       (``build/eco1/route/chains.txt``), which the checks read.
+     - ``make eco1-checks``: scan shift and floorplan check with the ECO's chain order.
