@@ -273,6 +273,47 @@ copies the GDS, both netlists, the extractions and both constraint files, and li
 ``README.txt``. ``make views-commit`` copies the abstract and the timing views to ``views/``, which holds
 those of run 18. The sign-off checks that they equal the views that ``make signoff`` rebuilds.
 
+Functional ECO
+--------------
+
+A late change of function is made on the routed database, not by a new run of the flow, so that the
+layout of the signed-off release stays as it is. Release 1.1 added the register GAIN in this way
+(``runs/15_release_1_1.rst``). You keep the RTL, testbench and model of the release unchanged and write
+the change as patches in ``eco/``. ``make eco1-sources`` applies them to a copy in ``build/eco1/src``
+and writes the patched model's expected results there, and ``make eco1-synth`` synthesizes the copy
+with the synthesis script of the release.
+
+``flow/eco1.tcl`` then edits the final database of the release:
+
+1. It locks every cell of the release in place and opens incremental global routing.
+2. It takes the fill out, finds the registers of the new netlist that the layout lacks and adds them as
+   scan flops beside the registers that load them. Their D, clock and reset come from the new netlist
+   by name, through buffers, so the script holds no net names of its own.
+3. It adds the hand-written logic of the change (for GAIN, the decode of word 6 and one AND-OR term in
+   front of each read-data bit), with each new cell placed beside its load.
+4. It hangs each new flop on a leaf of the clock gate that synthesis gave it, picking the leaf with room
+   that is nearest the flop's driver and loads. The flop then gets the insertion delay of the registers
+   that load in the same cycle.
+5. It legalizes the new cells around the locked ones and stitches the scan chains again. Each new flop
+   goes between the two clk flops of any chain where it adds the least scan wire. Then flops move between
+   neighbouring chains, always the clk flop whose move adds the least wire, until the eight lengths
+   differ by one at most. Only the pins whose predecessor changed are rewired, together with any hold
+   buffers that serve that pin alone, and the new order is written to ``build/eco1/route/chains.txt``.
+6. It marks every cell of the release dont_touch, so that later repair can only add cells, takes the
+   wires off the changed nets, ends incremental global routing, fills the rows and routes.
+
+The flow's routed ECO stage and final stage then run on the result unchanged (``make eco1``), and
+``make eco1-views`` writes its views. Release 1.1 took under two minutes to GDS from the routed release,
+and the routed ECO stage found nothing to repair. Mark the cells dont_touch only after the edit, because
+the database refuses to reconnect a pin of a dont_touch cell. For the same reason, a hold miss between two
+cells of the release cannot be repaired afterwards. None occurred in release 1.1, so that case is untried.
+
+The sign-off configuration ``signoff/jtp_eco1.toml`` checks the result against the final DEF of the
+release (``[frozen]``: pins, pin order, outline and placement) with goals on the cells moved, added and
+the nets routed again, and compares the layout with the resynthesized patched RTL. ``make eco1-checks``
+runs the own checks on the ECO layout, ``make eco1-equivalence`` proves the layout netlist equal to the
+patched RTL, and ``make eco1-picture`` draws the layout with the new cells marked.
+
 
 Technology set-up
 =================

@@ -461,6 +461,31 @@ Fill and density
 The block carries no metal fill, and its density was not checked. Fill and density are the chip's. The
 rows hold filler cells only, without decap cells, whose Metal1 breaks rule M1.b of the kit.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register GAIN at 0x018 (*jtp interface*, "GAIN") by a functional ECO on
+the routed layout of release 1.0. Ports, pins, the outline and the place of every cell of release 1.0
+are unchanged, and the sign-off of release 1.1 checks that against the final DEF of release 1.0. The ECO
+added 62 cells: 22 scan flops for G and eg, the decode of the address and 30 read-data terms. Take the
+views of the release that you integrate:
+
+==========  ======================================  ==============================================
+Release     Committed LEF and Liberty               Rebuilt with
+==========  ======================================  ==============================================
+1.0         ``views/``                              ``make views`` (``build/final/views/``)
+1.1         ``views/release_1.1/``                  ``make eco1-views`` (``build/eco1/final/views/``)
+==========  ======================================  ==============================================
+
+The abstracts of both releases are the same file. In the timing views of run 20, 16 of the 767 arcs of
+the slow view moved by more than 5 ps against release 1.0, because the router took up and routed again
+some nets beside the changed ones. The largest change is 66 ps on the setup constraint of reg_wdata[20]
+to reg_clk, within its 18 ns budget, and the scan_out[0] output arcs moved by 29 ps. The scan
+chains are longer: each of the eight holds 968 flops in release 1.1, against 966 or 965 in release 1.0,
+and the chain order is in ``build/eco1/route/chains.txt``. Shift the chains with that length. The
+clock tree of release 1.0 is kept, and the new flops hang on leaves of the gate that clocks the slot
+results, so the insertion delay and skew at the ports are those of release 1.0.
+
 Known limits
 ------------
 

@@ -514,3 +514,54 @@ replaced. With the clock running through the whole slot, every such step has
 its own read three cycles before, which lands after any extra one. Only the
 controller guarantees that, so a proof needs the controller in the model. That
 was not done, and 108 stays a survivor.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register GAIN. Its testbench is ``tb/jtp_tb.sv`` with ``eco/tb.patch`` applied, and
+it runs on the patched RTL and reads the patched model's results from ``build/eco1/src/tests/cases``,
+which ``make eco1-sources`` writes. The model gives GAIN for every case as a sixth line of ``.res``, and
+fails when the chips or the other five lines differ from the committed files. The twelve runs are the ten
+of release 1.0 and two more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Run
+     - Cases
+     - What it does and checks
+   * - every run
+     - all
+     - GAIN is read after every processed slot, the discarded one of ``underrun`` included, and
+       compared with the model (G, eg and the slot number). Over all runs every bit of G, eg and the slot
+       number is read both 0 and 1, and eg takes the values -4, -1 to 5, 20, 33 and 35.
+   * - gain
+     - eg_high, eg_max, eg_min, amp_double
+     - The ends of the range of eg: ``eg_high`` (K = 1, a tap of 4 LSB, eg = 33), ``eg_max`` (a tap of
+       2 LSB with one +1 chip, eg = 35, slot 228) and ``eg_min`` (eight users at full scale, eg = -4,
+       STATUS.SAT set and all 864 chips bit-exact). ``amp_double`` gives the G of ``amp_strong`` with eg
+       one lower. reg_rst_n alone in mid-slot keeps GAIN, and rst_n alone clears it. Each is read in the
+       first cycle after the reset ends, and GAIN stays 0 while the next slot is processed. Reads of
+       0x01C and of aliases of 0x018 return 0 while GAIN holds a value.
+   * - gain_sweep
+     - one_user
+     - A read of GAIN, STATUS and SLOT_CYCLES is moved one cycle at a time across the cycle in which a
+       slot becomes ready. Each read returns the whole old or the whole new value, all three change
+       between the same two cycles, and the slot number matches the G and eg read with it.
+
+In ``regs``, 0x018 is no longer among the unmapped addresses (0x034 took its place). It must read 0
+after reset, ignore writes and keep its value across a write. In ``drop``, the two slots with every user
+dropped read 0x04000000 and 0x05000000, and in ``resets`` GAIN is 0 after each core reset and unchanged
+across reg_rst_n during air time.
+
+Each of these RTL variants was run once by hand and failed the patched testbench: eg placed one bit
+too high, ``last_gain`` without its reset, the old gain kept at zero energy (``drop``), GAIN loaded one
+cycle late (only ``gain_sweep``), 0x01C or a high alias decoded as GAIN and the top three bits of the slot
+number dropped (the last three only after the reads of 0x01C, the aliases and slot 228 were added). The
+variants are not kept as a check. The sign-off's mutants drew none on the new logic, and its survivors
+on the patched RTL are mutants 7, 96, 99 and 108 of release 1.0.
+
+The own checks run on the ECO layout with ``make eco1-checks``. The idle power check takes its activity
+from the release 1.0 testbench and RTL, which the ECO layout must match cycle for cycle, because that
+testbench never reads 0x018.
