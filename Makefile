@@ -420,12 +420,22 @@ $(ECO1_SCAN_DIR)/jtp_placed.v $(ECO1_SCAN_DIR)/chains.txt &: $(ECO1_FINAL_DIR)/j
 	cp $(ECO1_FINAL_DIR)/jtp.v $(ECO1_SCAN_DIR)/jtp_placed.v
 	cp $(ECO1_ROUTE_DIR)/chains.txt $(ECO1_SCAN_DIR)/chains.txt
 
-eco1-checks: $(ECO1_FINAL_DIR)/jtp.gds $(ECO1_SCAN_DIR)/jtp_placed.v $(ECO1_SYNTH_DIR)/jtp.v
+# The four-state check runs once more on the layout netlist, which it reads in place of the synthesized one
+ECO1_XPROP_DIR ?= $(ECO1_DIR)/xprop
+
+$(ECO1_XPROP_DIR)/jtp.v: $(ECO1_FINAL_DIR)/jtp.v
+	mkdir -p $(ECO1_XPROP_DIR)
+	cp $(ECO1_FINAL_DIR)/jtp.v $@
+
+eco1-checks: $(ECO1_FINAL_DIR)/jtp.gds $(ECO1_SCAN_DIR)/jtp_placed.v $(ECO1_SYNTH_DIR)/jtp.v $(ECO1_XPROP_DIR)/jtp.v
 	@status=0; results=""; \
 	for check in $(ECO1_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check $(ECO1_CHECK_FLAGS); then results="$$results$$check pass\n"; \
 		else results="$$results$$check FAIL\n"; status=1; fi; \
 	done; \
+	if $(MAKE) --no-print-directory check-xprop $(ECO1_CHECK_FLAGS) CHECKS_DIR=$(ECO1_CHECKS_DIR)/layout SYNTH_DIR=$(ECO1_XPROP_DIR); \
+	then results="$${results}check-xprop on the layout netlist pass\n"; \
+	else results="$${results}check-xprop on the layout netlist FAIL\n"; status=1; fi; \
 	printf "\nown checks on the release 1.1 layout:\n$$results"; exit $$status
 
 # Picture of the ECO layout with the new cells marked, cut to eight colours
