@@ -1011,7 +1011,8 @@ RTL       The RTL frozen at commit 1905de9, signed off in runs 12 and 13.
           routing and in the routed ECO stage, margins from runs 14 and 16), built from commit 4b7f030
           and signed off in run 19 (``runs/14_release.rst``). The capacitance correlation stays open.
 1.1       Release 1.1: the slot gain register GAIN at 0x018, made as a functional ECO on the routed
-          layout of release 1.0.
+          layout of release 1.0, built from commit 357e969 and signed off in run 21
+          (``runs/15_release_1_1.rst``). The capacitance correlation stays open.
 ========  ============================================================================================
 
 

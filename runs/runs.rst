@@ -33,6 +33,8 @@ Run  Netlist          Reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow   
 17   48,908 / 7,722   GDS           +1.406     0          +0.048     0 / 63           0      2,257,282 (55%)       12_routed_eco
 18   48,908 / 7,722   GDS           +1.407     0          +0.074     0 / 63           0      2,266,407 (56%)       11, 13_hold_repair
 19   48,908 / 7,722   GDS           +1.449     0          +0.071     0 / 63           0      2,266,407 (56%)       14_release
+20   49,284 / 7,744   GDS (ECO)     +1.404     0          +0.073     -                0      2,268,290 (56%)       15_release_1_1
+21   49,284 / 7,744   GDS (ECO)     +1.449     0          +0.070     -                0      2,268,290 (56%)       15_release_1_1
 ===  ===============  ============  =========  =========  =========  ===============  =====  ====================  ==========================
 
 Runs 1 to 3 started from one placement. Run 1's log was overwritten by a
@@ -54,6 +56,11 @@ derived from runs 14 and 16. Run 17 took the clock tree of run 16 and repaired
 hold at global routing with no margin, to give the routed ECO stage a real
 residue; its row is after that stage. Run 19 rebuilt run 18 from a clean clone for release 1.0,
 and its slacks are the sign-off's.
+
+Runs 20 and 21 are release 1.1, a functional ECO on the routed layout of run 19, and their netlist is
+the patched RTL's synthesis. Run 20 built it in the working tree, and its slacks are those of the routed
+ECO stage. Run 21 rebuilt releases 1.0 and 1.1 from a clean clone, with slacks from the sign-off of
+``jtp_eco1``. Global routing was incremental, so the overflow column does not apply.
 
 Run 10 is run 9's flow on the RTL as it stood after the sign-off of run 9
 (``rtl/jtp_solve.v`` and ``rtl/jtp_spreader.v`` had changed). Its only
@@ -89,4 +96,5 @@ Run  Insertion delay (ns)   Skew (ns)     SRAM clock pins (ns)
 15   1.735 to 2.187         0.452         1.735 to 1.907
 16   1.750 to 2.186         0.436         1.750 to 1.773
 18   1.764 to 2.189         0.425         1.764 to 1.779
+20   1.766 to 2.189         0.424         1.766 to 1.780
 ===  =====================  ============  ====================

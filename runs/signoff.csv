@@ -19,3 +19,23 @@ jtp,slot_lane_cycles,63672
 jtp,synth_cells,48901
 jtp,timed_endpoints,44374
 jtp,wire_length_um,3.3164e+06
+jtp_eco1,bench_idle_end_ns,199967
+jtp_eco1,bench_idle_start_ns,3967
+jtp_eco1,bench_lanes,2
+jtp_eco1,bench_load_end_ns,2.70409e+06
+jtp_eco1,bench_load_start_ns,679010
+jtp_eco1,bench_slot_cycles,31836
+jtp_eco1,cell_area_um2,989886
+jtp_eco1,core_area_um2,4.07097e+06
+jtp_eco1,die_area_um2,4.15325e+06
+jtp_eco1,excepted_endpoints,182
+jtp_eco1,exceptions,12
+jtp_eco1,hold_slack_ns,0.070431
+jtp_eco1,max_delays_ns,9.76562
+jtp_eco1,period_ns,9.76562
+jtp_eco1,power_mw,20.2751
+jtp_eco1,setup_slack_ns,1.44913
+jtp_eco1,slot_lane_cycles,63672
+jtp_eco1,synth_cells,49277
+jtp_eco1,timed_endpoints,44506
+jtp_eco1,wire_length_um,3.34877e+06
