@@ -452,3 +452,109 @@ eco1-correlation:
 		RC_GLOBAL_DB=$(ECO1_ROUTE_DIR)/jtp_routed.odb RC_ROUTED_DB=$(ECO1_FINAL_DIR)/jtp.odb \
 		RC_ROUTED_DEF=$(ECO1_FINAL_DIR)/jtp.def RC_SLOW_SPEF=build/signoff/jtp_eco1/parasitics/slow_1p08V_125C.spef \
 		RC_FAST_SPEF=build/signoff/jtp_eco1/parasitics/fast_1p32V_m40C.spef
+
+# ---------------------------------------------------------------------------
+# Release 1.2: spare cell groups, added by ECO on the routed layout of release 1.1
+# ---------------------------------------------------------------------------
+
+ECO2_DIR ?= build/eco2
+ECO2_ROUTE_DIR ?= $(ECO2_DIR)/route
+ECO2_ECO_DIR ?= $(ECO2_DIR)/eco
+ECO2_FINAL_DIR ?= $(ECO2_DIR)/final
+ECO2_CHECKS_DIR ?= $(ECO2_DIR)/checks
+ECO2_EDIT_INPUTS := flow/eco2.tcl flow/eco2_spares.tcl $(STAGE_FILES) $(ECO1_FINAL_DIR)/jtp.odb
+ECO2_EDIT_OUTPUTS := $(addprefix $(ECO2_ROUTE_DIR)/,jtp_routed.odb jtp_routed.def)
+ECO2_ECO_INPUTS := flow/eco.tcl $(STAGE_FILES) $(ECO2_ROUTE_DIR)/jtp_routed.odb
+ECO2_FINAL_INPUTS := flow/final.tcl $(STAGE_FILES) $(ECO2_ECO_DIR)/jtp_eco.odb
+ECO2_FINAL_OUTPUTS := $(addprefix $(ECO2_FINAL_DIR)/,jtp.odb jtp.def jtp.v jtp_power.v jtp.sdc jtp.spef jtp_slow.spef \
+	jtp_fast.spef)
+ECO2_GDS_INPUTS := flow/gds.py $(ECO2_FINAL_DIR)/jtp.def
+
+.PHONY: eco2 eco2-views eco2-views-commit eco2-checks eco2-correlation eco2-picture
+
+$(ECO2_ROUTE_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(ECO2_EDIT_INPUTS)) FORCE
+	$(call stamp,$(ECO2_EDIT_INPUTS))
+
+$(ECO2_ECO_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(ECO2_ECO_INPUTS)) FORCE
+	$(call stamp,$(ECO2_ECO_INPUTS))
+
+$(ECO2_FINAL_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(ECO2_FINAL_INPUTS)) FORCE
+	$(call stamp,$(ECO2_FINAL_INPUTS))
+
+$(ECO2_FINAL_DIR)/gds_inputs.sha256: $(ECO2_GDS_INPUTS) FORCE
+	$(call stamp,$(ECO2_GDS_INPUTS))
+
+# Place the spare groups on the locked layout, tie their inputs and route the tie nets
+$(ECO2_EDIT_OUTPUTS) &: $(ECO2_ROUTE_DIR)/inputs.sha256
+	rm -f $(ECO2_EDIT_OUTPUTS)
+	ECO2_START=$(ECO1_FINAL_DIR)/jtp.odb ROUTE_DIR=$(ECO2_ROUTE_DIR) $(PNR) $(PNR_FLAGS) -exit flow/eco2.tcl 2>&1 \
+		| tee $(ECO2_ROUTE_DIR)/eco2.log || { rm -f $(ECO2_EDIT_OUTPUTS); exit 1; }
+
+# Repair timing on the extracted result with the flow's routed ECO stage, and check it in a second session
+$(ECO2_ECO_DIR)/jtp_eco.odb: $(ECO2_ECO_DIR)/inputs.sha256
+	rm -f $@
+	ROUTE_DIR=$(ECO2_ROUTE_DIR) ECO_DIR=$(ECO2_ECO_DIR) $(PNR) $(PNR_FLAGS) -exit flow/eco.tcl 2>&1 \
+		| tee $(ECO2_ECO_DIR)/eco.log || { rm -f $@; exit 1; }
+	ECO_CHECK=1 ROUTE_DIR=$(ECO2_ROUTE_DIR) ECO_DIR=$(ECO2_ECO_DIR) $(PNR) $(PNR_FLAGS) -exit flow/eco.tcl 2>&1 \
+		| tee $(ECO2_ECO_DIR)/eco_check.log || { rm -f $@; exit 1; }
+
+$(ECO2_FINAL_OUTPUTS) &: $(ECO2_FINAL_DIR)/inputs.sha256
+	rm -f $(ECO2_FINAL_OUTPUTS)
+	ECO_DIR=$(ECO2_ECO_DIR) FINAL_DIR=$(ECO2_FINAL_DIR) $(PNR) $(PNR_FLAGS) -exit flow/final.tcl 2>&1 \
+		| tee $(ECO2_FINAL_DIR)/final.log || { rm -f $(ECO2_FINAL_OUTPUTS); exit 1; }
+
+$(ECO2_FINAL_DIR)/jtp.gds: $(ECO2_FINAL_DIR)/gds_inputs.sha256
+	rm -f $@
+	$(GDS_PYTHON) flow/gds.py $(ECO2_FINAL_DIR)/jtp.def $@ 2>&1 | tee $(ECO2_FINAL_DIR)/gds.log || { rm -f $@; exit 1; }
+
+eco2: $(ECO2_FINAL_DIR)/jtp.gds
+
+# Hand-off views of release 1.2, each corner in a run of its own
+ECO2_VIEWS_DIR ?= $(ECO2_FINAL_DIR)/views
+ECO2_COMMITTED_VIEWS_DIR ?= views/release_1.2
+
+eco2-views: $(ECO2_FINAL_DIR)/jtp.gds
+	rm -rf $(ECO2_VIEWS_DIR)
+	mkdir -p $(ECO2_VIEWS_DIR)/work
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner FINAL_DIR=$(ECO2_FINAL_DIR) VIEWS_DIR=$(ECO2_VIEWS_DIR) $(PNR) $(PNR_FLAGS) -exit flow/views.tcl 2>&1 \
+			| tee $(ECO2_VIEWS_DIR)/work/$$corner.log || exit 1; \
+	done
+	cd $(ECO2_VIEWS_DIR) && for file in $(COMMITTED_VIEWS) jtp.gds jtp.v jtp_power.v jtp.spef jtp_func.sdc jtp_shift.sdc README.txt; do \
+		test -s $$file || { echo "views: FAIL: $(ECO2_VIEWS_DIR)/$$file is missing"; exit 1; }; \
+	done
+
+eco2-views-commit: eco2-views
+	mkdir -p $(ECO2_COMMITTED_VIEWS_DIR)
+	cp $(addprefix $(ECO2_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(ECO2_COMMITTED_VIEWS_DIR)/
+
+# Own checks on the release 1.2 layout, each run even when an earlier one fails
+# The chains are release 1.1's, since the spare flops stay out of them.
+ECO2_SCAN_DIR ?= $(ECO2_DIR)/scan
+ECO2_XPROP_DIR ?= $(ECO2_DIR)/xprop
+ECO2_CHECK_FLAGS = CHECKS_DIR=$(ECO2_CHECKS_DIR) CHECK_PLACE_DIR=$(ECO2_SCAN_DIR) CHECK_FINAL_DIR=$(ECO2_FINAL_DIR) \
+	SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL)" \
+	GATING_NETLIST=$(ECO2_FINAL_DIR)/jtp.v \
+	POWER_NETLIST_IN=$(ECO2_FINAL_DIR)/jtp.v POWER_DEF_IN=$(ECO2_FINAL_DIR)/jtp.def \
+	POWER_SPEF_IN=$(ECO2_FINAL_DIR)/jtp.spef CLOCK_CHECK_DIR=$(ECO2_CHECKS_DIR)/clock \
+	FLOORPLAN_PLACED=$(ECO2_FINAL_DIR)/jtp.def FLOORPLAN_CHAINS=$(ECO2_SCAN_DIR)/chains.txt
+
+$(ECO2_SCAN_DIR)/jtp_placed.v $(ECO2_SCAN_DIR)/chains.txt &: $(ECO2_FINAL_DIR)/jtp.v $(ECO1_ROUTE_DIR)/chains.txt
+	mkdir -p $(ECO2_SCAN_DIR)
+	cp $(ECO2_FINAL_DIR)/jtp.v $(ECO2_SCAN_DIR)/jtp_placed.v
+	cp $(ECO1_ROUTE_DIR)/chains.txt $(ECO2_SCAN_DIR)/chains.txt
+
+$(ECO2_XPROP_DIR)/jtp.v: $(ECO2_FINAL_DIR)/jtp.v
+	mkdir -p $(ECO2_XPROP_DIR)
+	cp $(ECO2_FINAL_DIR)/jtp.v $@
+
+eco2-checks: $(ECO2_FINAL_DIR)/jtp.gds $(ECO2_SCAN_DIR)/jtp_placed.v $(ECO1_SYNTH_DIR)/jtp.v $(ECO2_XPROP_DIR)/jtp.v
+	@status=0; results=""; \
+	for check in $(ECO1_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check $(ECO2_CHECK_FLAGS); then results="$$results$$check pass\n"; \
+		else results="$$results$$check FAIL\n"; status=1; fi; \
+	done; \
+	if $(MAKE) --no-print-directory check-xprop $(ECO2_CHECK_FLAGS) CHECKS_DIR=$(ECO2_CHECKS_DIR)/layout SYNTH_DIR=$(ECO2_XPROP_DIR); \
+	then results="$${results}check-xprop on the layout netlist pass\n"; \
+	else results="$${results}check-xprop on the layout netlist FAIL\n"; status=1; fi; \
+	printf "\nown checks on the release 1.2 layout:\n$$results"; exit $$status
