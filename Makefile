@@ -160,7 +160,7 @@ FLOORPLAN_CHAINS ?= $(PLACE_DIR)/chains.txt
 
 check-floorplan: $(PLACE_OUTPUTS) $(FLOORPLAN_DIR)/jtp.def $(FLOORPLAN_PLACED) $(FLOORPLAN_CHAINS)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/jtp.def --placed $(FLOORPLAN_PLACED) \
-		--chains $(FLOORPLAN_CHAINS) --tech $(TECH_DIR)/tech.tcl
+		--chains $(FLOORPLAN_CHAINS) --tech $(TECH_DIR)/tech.tcl $(FLOORPLAN_SPARE_FLAGS)
 
 # The check must fail on a placement with one macro flipped, and on one with an estimate pin out of its channel.
 check-floorplan-bad: $(PLACE_OUTPUTS) $(FLOORPLAN_DIR)/jtp.def
@@ -457,6 +457,9 @@ eco1-correlation:
 # Release 1.2: spare cell groups, added by ECO on the routed layout of release 1.1
 # ---------------------------------------------------------------------------
 
+include eco/eco2_checks.mk
+include eco/metal_fix.mk
+
 ECO2_DIR ?= build/eco2
 ECO2_ROUTE_DIR ?= $(ECO2_DIR)/route
 ECO2_ECO_DIR ?= $(ECO2_DIR)/eco
@@ -537,7 +540,8 @@ ECO2_CHECK_FLAGS = CHECKS_DIR=$(ECO2_CHECKS_DIR) CHECK_PLACE_DIR=$(ECO2_SCAN_DIR
 	GATING_NETLIST=$(ECO2_FINAL_DIR)/jtp.v \
 	POWER_NETLIST_IN=$(ECO2_FINAL_DIR)/jtp.v POWER_DEF_IN=$(ECO2_FINAL_DIR)/jtp.def \
 	POWER_SPEF_IN=$(ECO2_FINAL_DIR)/jtp.spef CLOCK_CHECK_DIR=$(ECO2_CHECKS_DIR)/clock \
-	FLOORPLAN_PLACED=$(ECO2_FINAL_DIR)/jtp.def FLOORPLAN_CHAINS=$(ECO2_SCAN_DIR)/chains.txt
+	FLOORPLAN_PLACED=$(ECO2_FINAL_DIR)/jtp.def FLOORPLAN_CHAINS=$(ECO2_SCAN_DIR)/chains.txt \
+	FLOORPLAN_SPARE_FLAGS="$(ECO2_FLOORPLAN_SPARE_FLAGS)"
 
 $(ECO2_SCAN_DIR)/jtp_placed.v $(ECO2_SCAN_DIR)/chains.txt &: $(ECO2_FINAL_DIR)/jtp.v $(ECO1_ROUTE_DIR)/chains.txt
 	mkdir -p $(ECO2_SCAN_DIR)

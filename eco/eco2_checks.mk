@@ -1,0 +1,1 @@
+# Spare cell checks of release 1.2

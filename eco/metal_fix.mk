@@ -1,0 +1,1 @@
+# Metal-only fix stage
