@@ -17,7 +17,7 @@ ECO_DIR ?= build/eco
 FINAL_DIR ?= build/final
 LIBERTY_DIR ?= $(CTS_DIR)/liberty
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 3
 SIGNOFF_FLAGS ?=
 IMAGEMAGICK ?= convert
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -192,22 +192,39 @@ ci:
 	$(SIGNOFF) run signoff/jtp_eco1.toml --only lock,design,bench -j 4 --out build/signoff_ci_eco1
 
 # Whole sign-off from the sources
-# Build every view of both releases, then run the project's own checks and the sign-off command on each, every step
-# even if another fails. Keep the sign-off command off the lines that hold $(MAKE), since make -n runs those lines.
-SIGNOFF_STEPS := views own_checks signoff correlation eco1_views eco1_checks eco1_signoff eco1_equivalence eco1_correlation
+# Build every view of the three releases, start the three sign-off runs side by side in the background, run the
+# project's own checks on each layout meanwhile, then wait for the sign-off runs and take the equivalence and
+# correlation steps that read their results. Every step runs even if another fails. Keep the sign-off command off
+# the lines that hold $(MAKE), since make -n runs those lines.
+SIGNOFF_STEPS := views eco1_views eco2_views own_checks eco1_checks eco2_checks signoff eco1_signoff eco2_signoff \
+	correlation eco1_equivalence eco1_correlation eco2_equivalence eco2_correlation
+SIGNOFF_RUNS := signoff:jtp eco1_signoff:jtp_eco1 eco2_signoff:jtp_eco2
 
-signoff: gds eco1
+signoff: gds eco1 eco2
+	rm -f $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
 	$(MAKE) --no-print-directory views; echo $$? > $(FINAL_DIR)/views.status
-	$(MAKE) --no-print-directory own-checks; echo $$? > $(FINAL_DIR)/own_checks.status
-	$(SIGNOFF) run signoff/jtp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(FINAL_DIR)/signoff.status
-	$(MAKE) --no-print-directory correlation; echo $$? > $(FINAL_DIR)/correlation.status
 	$(MAKE) --no-print-directory eco1-views; echo $$? > $(FINAL_DIR)/eco1_views.status
+	$(MAKE) --no-print-directory eco2-views; echo $$? > $(FINAL_DIR)/eco2_views.status
+	for run in $(SIGNOFF_RUNS); do \
+		step=$${run%%:*}; name=$${run#*:}; \
+		{ $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(FINAL_DIR)/$$step.log 2>&1; \
+			echo $$? > $(FINAL_DIR)/$$step.status; } & \
+	done
+	$(MAKE) --no-print-directory own-checks; echo $$? > $(FINAL_DIR)/own_checks.status
 	$(MAKE) --no-print-directory eco1-checks; echo $$? > $(FINAL_DIR)/eco1_checks.status
-	$(SIGNOFF) run signoff/jtp_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(FINAL_DIR)/eco1_signoff.status
+	$(MAKE) --no-print-directory eco2-checks; echo $$? > $(FINAL_DIR)/eco2_checks.status
+	@for run in $(SIGNOFF_RUNS); do \
+		step=$${run%%:*}; \
+		while [ ! -s $(FINAL_DIR)/$$step.status ]; do sleep 20; done; \
+		echo "$$step:"; tail -n 40 $(FINAL_DIR)/$$step.log; \
+	done
+	$(MAKE) --no-print-directory correlation; echo $$? > $(FINAL_DIR)/correlation.status
 	$(MAKE) --no-print-directory eco1-equivalence; echo $$? > $(FINAL_DIR)/eco1_equivalence.status
 	$(MAKE) --no-print-directory eco1-correlation; echo $$? > $(FINAL_DIR)/eco1_correlation.status
+	$(MAKE) --no-print-directory eco2-equivalence; echo $$? > $(FINAL_DIR)/eco2_equivalence.status
+	$(MAKE) --no-print-directory eco2-correlation; echo $$? > $(FINAL_DIR)/eco2_correlation.status
 	@for step in $(SIGNOFF_STEPS); do echo "$$step exit $$(cat $(FINAL_DIR)/$$step.status)"; done
-	@test "$$(cat $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS))) | tr -d '\n')" = 000000000
+	@test "$$(cat $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS))) | tr -d '\n')" = 00000000000000
 
 FORCE:
 
@@ -330,6 +347,7 @@ views-commit: views
 
 include eco/eco1.mk
 include tools/eco1.mk
+include tools/eco2.mk
 
 ECO1_ROUTE_DIR ?= $(ECO1_DIR)/route
 ECO1_ECO_DIR ?= $(ECO1_DIR)/eco
@@ -473,7 +491,7 @@ ECO2_FINAL_OUTPUTS := $(addprefix $(ECO2_FINAL_DIR)/,jtp.odb jtp.def jtp.v jtp_p
 	jtp_fast.spef)
 ECO2_GDS_INPUTS := flow/gds.py $(ECO2_FINAL_DIR)/jtp.def
 
-.PHONY: eco2 eco2-views eco2-views-commit eco2-checks eco2-correlation eco2-picture
+.PHONY: eco2 eco2-views eco2-views-commit eco2-checks eco2-correlation eco2-picture eco2-extra-drc
 
 $(ECO2_ROUTE_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(ECO2_EDIT_INPUTS)) FORCE
 	$(call stamp,$(ECO2_EDIT_INPUTS))
@@ -562,3 +580,18 @@ eco2-checks: $(ECO2_FINAL_DIR)/jtp.gds $(ECO2_SCAN_DIR)/jtp_placed.v $(ECO1_SYNT
 	then results="$${results}check-xprop on the layout netlist pass\n"; \
 	else results="$${results}check-xprop on the layout netlist FAIL\n"; status=1; fi; \
 	printf "\nown checks on the release 1.2 layout:\n$$results"; exit $$status
+
+# The kit's extra DRC rules, once on the release 1.2 GDS, from a copy of the configuration that turns them on
+# A release of this size leaves them out, because they run on one core for about an hour.
+eco2-extra-drc: $(ECO2_FINAL_DIR)/jtp.gds
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/jtp_eco2.toml > $(ECO2_DIR)/extra_drc.toml
+	grep -qx 'extra_rules = true' $(ECO2_DIR)/extra_drc.toml
+	$(SIGNOFF) run $(ECO2_DIR)/extra_drc.toml --only drc --out build/signoff_eco2_extra_drc
+
+# Picture of the release 1.2 layout with the spare cells marked, cut to eight colours
+doc/eco2_layout.png: scripts/eco1_picture.py $(ECO2_FINAL_DIR)/jtp.gds $(ECO2_FINAL_DIR)/jtp.def
+	$(GDS_PYTHON) scripts/eco1_picture.py --gds $(ECO2_FINAL_DIR)/jtp.gds --def $(ECO2_FINAL_DIR)/jtp.def --out $@ \
+		--mark-um 16 'spare_*'
+	$(IMAGEMAGICK) $@ -colors 8 $@
+
+eco2-picture: doc/eco2_layout.png
