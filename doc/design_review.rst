@@ -393,7 +393,7 @@ interface, and no other file. Rows 6.1 and 6.2 concern the ECO method, which the
      - The new flops hang on the leaves of the clock gate that clocks SLOT_CYCLES and
        STATUS.SLOT_NUMBER (``u_control.u_result_gate``), as synthesis of the patched RTL puts them.
      - Sign-off equiv of ``jtp_eco1`` (every register's clock proved equal to the resynthesized netlist),
-       eqcheck of the ECO netlist against the patched RTL, clock insertion and skew on the ECO layout
+       the equivalence check of the ECO netlist against the patched RTL (``make eco1-equivalence``), clock insertion and skew on the ECO layout
        (``make eco1-checks``).
    * - 6.3
      - With every user dropped the reciprocal square root unit might never run and keep the previous

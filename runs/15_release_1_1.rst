@@ -107,7 +107,8 @@ of 62 cells and 302 nets. The router took up 21 nets beside the changed ones. Th
     PASS  equiv        6 of 6 items passed
             pass registers: 7744 of 7744 registers' next states proved equal to the synthesised netlist
             pass clocks: 7744 of 7744 registers' clocks and edges proved equal to the synthesised netlist
-    eqcheck: Verdict: EQUIVALENT (exit 0)  (make eco1-equivalence, the layout netlist against the patched RTL)
+
+``make eco1-equivalence`` proved the layout netlist equivalent to the patched RTL (exit 0).
 
 Before and after
 ----------------
