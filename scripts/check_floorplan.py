@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import math
 import os
 import re
 import sys
@@ -38,6 +39,27 @@ TIE = re.compile(r"^sg13g2_tie")
 FLOP = re.compile(r"^sg13g2_s?df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LATCH = re.compile(r"^sg13g2_dl[hl]")
+
+# Spare cell groups of release 1.2: role, then master and count in each group
+SPARE_NAME = re.compile(r"^spare_(g\d{2,})_([a-z]+)_(\d+)$")
+SPARE_GROUP = {
+    "flop": ("sg13g2_sdfrbpq_1", 2),
+    "mux": ("sg13g2_mux2_1", 1),
+    "nand": ("sg13g2_nand2_1", 2),
+    "nor": ("sg13g2_nor2_1", 2),
+    "aoi": ("sg13g2_a21oi_1", 1),
+    "oai": ("sg13g2_o21ai_1", 1),
+    "xor": ("sg13g2_xor2_1", 1),
+    "inv": ("sg13g2_inv_2", 2),
+    "buf": ("sg13g2_buf_4", 1),
+    "tap": ("sg13g2_buf_2", 2),
+    "clock": ("sg13g2_buf_2", 1),
+    "delay": ("sg13g2_dlygate4sd3_1", 1),
+    "tie": ("sg13g2_tielo", 5),
+}
+SPARE_TIE_PIN = "L_LO"
+SPARE_TIE_FANOUT = 8
+SPARE_SAMPLE_STEP = 10.0
 
 
 class InputError(Exception):
@@ -180,6 +202,19 @@ def read_def(path):
     return design
 
 
+# Spare cells of the database: name, master and dont_touch mark
+def read_spare_cells(path):
+    marks = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 3 or words[2] not in ("dont_touch", "free"):
+            raise InputError(f"{path}:{number}: cannot read '{line}'")
+        marks[unescape(words[0])] = (words[1], words[2] == "dont_touch")
+    return marks
+
+
 # Tcl settings: plain "set name value" lines
 def read_settings(path):
     values = {}
@@ -263,7 +298,13 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--tech", default=os.path.join(os.environ.get("TECH_DIR", "build/tech"), "tech.tcl"))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef"))
+    parser.add_argument("--spare-groups", type=int, help="number of spare cell groups, which turns the spare rules on")
+    parser.add_argument("--spare-radius", type=float, default=200.0,
+                        help="farthest a row point may lie from the centre of its nearest spare group, in um")
+    parser.add_argument("--spare-cells", help="spare cells of the layout database with their dont_touch marks")
     args = parser.parse_args()
+    if (args.spare_groups is None) != (args.spare_cells is None):
+        parser.error("--spare-groups and --spare-cells go together")
     report = Report()
 
     try:
@@ -279,6 +320,10 @@ def main():
         settings = read_settings(args.settings)
         tech = read_settings(args.tech)
         chain_text = read_text(args.chains)
+        spare_marks = None
+        if args.spare_cells:
+            print(f"check_floorplan: reading {args.spare_cells}", flush=True)
+            spare_marks = read_spare_cells(args.spare_cells)
         for design in (floorplan, placed):
             unknown = {entry["master"] for entry in design["components"].values()} - set(masters)
             if unknown:
@@ -492,13 +537,21 @@ def main():
         report.item(over["VDD"] > 0 and over["VSS"] > 0, f"grid {wrapper}", f"Metal5 straps over the macro: {dict(over)}")
 
     # Chains
-    check_chains(report, placed, masters, chain_text)
+    spare_flops = set()
+    if spare_marks is not None:
+        spare_flops = {name for name, entry in placed["components"].items()
+                       if name.startswith("spare_") and FLOP.match(entry["master"])}
+    check_chains(report, placed, masters, chain_text, spare_flops)
+
+    # Spare cell groups
+    if spare_marks is not None:
+        check_spares(report, placed, masters, row_height, args.spare_groups, args.spare_radius, spare_marks)
 
     print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     return 1 if report.failures else 0
 
 
-def check_chains(report, design, masters, chain_text):
+def check_chains(report, design, masters, chain_text, spare_flops=frozenset()):
     components = design["components"]
     # Pin to net, and net to its terms
     pin_net = {}
@@ -572,7 +625,7 @@ def check_chains(report, design, masters, chain_text):
             net = pin_net.get((source[0], follow))
         return None
 
-    flops = {name for name, entry in components.items() if FLOP.match(entry["master"])}
+    flops = {name for name, entry in components.items() if FLOP.match(entry["master"])} - spare_flops
     plain = sorted(name for name in flops if not SCAN_FLOP.match(components[name]["master"]))
     latches = {name for name, entry in components.items() if LATCH.match(entry["master"])}
 
@@ -646,11 +699,175 @@ def check_chains(report, design, masters, chain_text):
     report.item(bool(lengths) and spread <= 1, "chain balance", f"lengths {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)}")
     missing = sorted(flops - set(listed))
     twice = sorted(name for name, times in listed.items() if times > 1)
-    report.item(not missing and not twice and not plain, "chain cover",
+    chained_spares = sorted(spare_flops & set(listed))
+    spare_text = f", {len(spare_flops)} spare flops left out ({len(chained_spares)} on a chain)" if spare_flops else ""
+    uncovered = missing + twice + plain + chained_spares
+    report.item(not uncovered, "chain cover",
                 f"{len(flops)} flops, {len(missing)} on no chain, {len(twice)} on two, {len(plain)} without scan"
-                + (f", such as {(missing + twice + plain)[0]}" if missing or twice or plain else ""))
+                + spare_text + (f", such as {uncovered[0]}" if uncovered else ""))
     stray = sorted(latches - used_latches)
     report.item(not stray, "latches", f"{len(used_latches)} lockup latches, {len(stray)} other latches")
+
+
+def check_spares(report, design, masters, row_height, wanted_groups, radius, marks):
+    components = design["components"]
+    spares = {name: entry for name, entry in components.items() if name.startswith("spare_")}
+    pin_net = {}
+    for net, terms in design["nets"].items():
+        for term in terms:
+            pin_net[term] = net
+
+    def pin_direction(inst, pin):
+        return masters.get(components.get(inst, {}).get("master"), {}).get("pins", {}).get(pin)
+
+    def drivers(net):
+        found = []
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    found.append((inst, pin))
+            elif pin_direction(inst, pin) == "OUTPUT":
+                found.append((inst, pin))
+        return found
+
+    # Sort the cells into their groups
+    groups = collections.defaultdict(dict)
+    roles = {}
+    wrong = []
+    for name in sorted(spares):
+        match = SPARE_NAME.match(name)
+        if not match:
+            wrong.append(f"{name} belongs to no group")
+            continue
+        groups[match.group(1)][(match.group(2), int(match.group(3)))] = name
+        roles[name] = match.group(2)
+
+    # Group count and contents
+    names = sorted(groups)
+    report.item(len(groups) == wanted_groups, "spare groups",
+                f"{len(groups)} groups" + (f" ({names[0]} to {names[-1]})" if names else "") + f", {wanted_groups} wanted")
+    for group in names:
+        cells = groups[group]
+        for role, (master, count) in SPARE_GROUP.items():
+            for index in range(count):
+                name = cells.get((role, index))
+                if name is None:
+                    wrong.append(f"spare_{group}_{role}_{index} is missing")
+                elif components[name]["master"] != master:
+                    wrong.append(f"{name} is {components[name]['master']}, not {master}")
+        for (role, index), name in sorted(cells.items()):
+            if role not in SPARE_GROUP or index >= SPARE_GROUP[role][1]:
+                wrong.append(f"{name} is not a cell of a group")
+    ties = SPARE_GROUP["tie"][1]
+    logic = sum(count for role, (master, count) in SPARE_GROUP.items() if role != "tie")
+    report.item(not wrong, "spare contents",
+                f"{len(spares)} spare cells, {logic} logic and {ties} tie cells in each group"
+                + (f"; {len(wrong)} wrong, such as {wrong[0]}" if wrong else ""))
+    by_master = collections.Counter(entry["master"] for entry in spares.values())
+    print("INFO  spare cells by master: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
+
+    # Every input on a net driven by a tie-low cell
+    tie_master = SPARE_GROUP["tie"][0]
+    inputs = 0
+    tie_nets = set()
+    untied = []
+    for name, entry in sorted(spares.items()):
+        for pin, direction in masters[entry["master"]]["pins"].items():
+            if direction != "INPUT":
+                continue
+            inputs += 1
+            net = pin_net.get((name, pin))
+            if net is None:
+                untied.append(f"{name}/{pin} is on no net")
+                continue
+            found = drivers(net)
+            if len(found) != 1 or found[0][1] != SPARE_TIE_PIN or components.get(found[0][0], {}).get("master") != tie_master:
+                untied.append(f"{name}/{pin} is on {net}, driven by {' '.join('/'.join(term) for term in found) or 'nothing'}")
+                continue
+            tie_nets.add(net)
+    loads = {net: len(design["nets"][net]) - 1 for net in tie_nets}
+    crowded = sorted(net for net, count in loads.items() if count > SPARE_TIE_FANOUT)
+    untied.extend(f"{net} has {loads[net]} loads" for net in crowded)
+    report.item(not untied, "spare ties",
+                f"{inputs} inputs on {len(tie_nets)} nets of {tie_master}/{SPARE_TIE_PIN}, "
+                f"at most {max(loads.values(), default=0)} loads a net (limit {SPARE_TIE_FANOUT})"
+                + (f"; {len(untied)} wrong, such as {untied[0]}" if untied else ""))
+
+    # No load on an output of a logic cell
+    outputs = 0
+    loaded = []
+    for name, entry in sorted(spares.items()):
+        if roles.get(name) == "tie":
+            continue
+        for pin, direction in masters[entry["master"]]["pins"].items():
+            if direction != "OUTPUT":
+                continue
+            outputs += 1
+            net = pin_net.get((name, pin))
+            others = [term for term in design["nets"].get(net, []) if term != (name, pin)]
+            if others:
+                loaded.append(f"{name}/{pin} drives {len(others)} loads on {net}, such as {'/'.join(others[0])}")
+    report.item(not loaded, "spare outputs",
+                f"{outputs} outputs of spare logic cells, {len(loaded)} with a load"
+                + (f", such as {loaded[0]}" if loaded else ""))
+
+    # Every spare cell dont_touch in the database
+    unmarked = []
+    for name, entry in sorted(spares.items()):
+        found = marks.get(name)
+        if found is None:
+            unmarked.append(f"{name} is not in the database")
+        elif found[0] != entry["master"]:
+            unmarked.append(f"{name} is {found[0]} in the database")
+        elif not found[1]:
+            unmarked.append(f"{name} is not dont_touch")
+    report.item(not unmarked, "spare dont_touch",
+                f"{len(spares) - len(unmarked)} of {len(spares)} spare cells dont_touch in the database"
+                + (f"; {len(unmarked)} not, such as {unmarked[0]}" if unmarked else ""))
+    absent = sorted(set(marks) - set(spares))
+    if absent:
+        print(f"INFO  {len(absent)} spare cells of the database are not in {design['path']}, such as {absent[0]}")
+
+    # Group centres, each the mean of its cells' centres
+    centres = {}
+    for group in names:
+        points = []
+        for name in groups[group].values():
+            entry = components[name]
+            if entry["status"] == "UNPLACED":
+                continue
+            box = box_of(entry, masters[entry["master"]])
+            points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        if points:
+            centres[group] = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+    # Row points along each centre line, both ends included
+    # Points under a full placement blockage are no standard-cell sites and are skipped.
+    blocked = [box for kind, box in design["blockages"] if kind == "hard"]
+    samples = []
+    for x1, y, x2 in design["rows"]:
+        middle = y + row_height / 2
+        steps = int(math.floor((x2 - x1) / SPARE_SAMPLE_STEP + 1e-9))
+        points = [x1 + step * SPARE_SAMPLE_STEP for step in range(steps + 1)]
+        if points[-1] < x2 - 1e-6:
+            points.append(x2)
+        samples.extend((x, middle) for x in points
+                       if not any(box[0] <= x <= box[2] and box[1] <= middle <= box[3] for box in blocked))
+
+    # Worst distance from a row point to its nearest group centre
+    if not centres or not samples:
+        report.item(False, "spare distance", f"{len(centres)} placed groups, {len(samples)} row points")
+        return
+    worst = None
+    for x, y in samples:
+        distance, group = min((math.hypot(x - centre[0], y - centre[1]), group) for group, centre in centres.items())
+        if worst is None or distance > worst[0]:
+            worst = (distance, (x, y), group)
+    distance, (x, y), group = worst
+    report.item(distance <= radius, "spare distance",
+                f"worst {distance:.1f} um, from the row point {x:.1f} {y:.1f} to the centre of {group} at "
+                f"{centres[group][0]:.1f} {centres[group][1]:.1f}, limit {radius:g} um over {len(samples)} row points "
+                f"every {SPARE_SAMPLE_STEP:g} um")
 
 
 if __name__ == "__main__":

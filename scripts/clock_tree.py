@@ -2,6 +2,7 @@
 """Insertion delay and skew of clk at every corner"""
 
 import argparse
+import re
 import sys
 
 
@@ -12,6 +13,7 @@ def fail(message):
 
 def read_sinks(path):
     corner = None
+    tied_spares = None
     sinks = []
     try:
         lines = open(path).read().splitlines()
@@ -20,6 +22,10 @@ def read_sinks(path):
     for number, line in enumerate(lines, 1):
         if line.startswith("# corner "):
             corner = line.split()[2]
+            continue
+        tied = re.fullmatch(r"# spare flops with a tied clock (\d+)", line)
+        if tied:
+            tied_spares = int(tied.group(1))
             continue
         fields = line.split()
         if len(fields) != 3 or fields[1] not in ("register", "macro"):
@@ -30,9 +36,11 @@ def read_sinks(path):
             fail(f"{path}:{number}: cannot parse '{line}'")
     if corner is None:
         fail(f"{path}: no corner line")
+    if tied_spares is None:
+        fail(f"{path}: no count of spare flops with a tied clock")
     if not sinks:
         fail(f"{path}: no clock sinks")
-    return corner, sinks
+    return corner, tied_spares, sinks
 
 
 def main():
@@ -47,7 +55,7 @@ def main():
     seen = set()
     missed = 0
     for path in arguments.sinks:
-        corner, sinks = read_sinks(path)
+        corner, tied_spares, sinks = read_sinks(path)
         seen.add(corner)
         sinks.sort()
         early, late = sinks[0], sinks[-1]
@@ -59,6 +67,7 @@ def main():
               f"insertion delay {late[0]:.3f} ns (limit {arguments.insertion}), skew {skew:.3f} ns "
               f"(limit {arguments.skew}): {verdict}")
         print(f"clock_tree: {corner}: earliest {early[2]} {early[0]:.3f} ns, latest {late[2]} {late[0]:.3f} ns")
+        print(f"clock_tree: {corner}: {tied_spares} spare flops with a tied clock left out")
 
     # Require every corner
     wanted = set(arguments.corners.split(","))

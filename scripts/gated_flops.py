@@ -329,6 +329,15 @@ def trace_clock(net, drivers, by_name, cells):
     return "loop", gates
 
 
+def tie_driven(net, drivers, by_name, cells):
+    """Whether a net is driven by a tie cell, one with an output and no input."""
+    driver = drivers.get(net)
+    if driver is None or driver[0] != "cell":
+        return False
+    directions = cells[by_name[driver[1]][0]]["pins"].values()
+    return "input" not in directions and list(directions).count("output") == 1
+
+
 def group_of(name):
     name = name.lstrip("\\")
     return name.split(".")[0] if "." in name else "(top)"
@@ -361,16 +370,21 @@ def main():
           f"{len(netlist.assigns)} assignments")
 
     # Trace every flop clock pin back to a port
+    # Spare flops with their clock pin on a tie cell are left out, since they are never clocked.
     by_name = {name: (cell, pins) for cell, name, pins, line in netlist.instances}
     domains = defaultdict(lambda: {"flops": 0, "gated": 0, "ungated": Counter()})
     gate_load = Counter()
     problems = []
+    tied_spares = 0
     for cell, name, pins, line in netlist.instances:
         if cells[cell]["kind"] != "flop":
             continue
         clock_pins = [pin for pin in ("CLK", "CLK_N") if pin in pins]
         if not clock_pins or not pins[clock_pins[0]]:
             problems.append(f"{name}: no clock pin connected")
+            continue
+        if name.lstrip("\\").startswith("spare_") and tie_driven(pins[clock_pins[0]][0], drivers, by_name, cells):
+            tied_spares += 1
             continue
         root, gates = trace_clock(pins[clock_pins[0]][0], drivers, by_name, cells)
         if root in ("undriven", "constant", "loop") or root.startswith("logic:"):
@@ -384,6 +398,7 @@ def main():
         else:
             domain["ungated"][group_of(name)] += 1
 
+    print(f"gated_flops: {tied_spares} spare flops with a tied clock left out")
     if problems:
         for problem in problems[:10]:
             print(f"gated_flops: {problem}")
@@ -412,7 +427,8 @@ def main():
         print(f"gated_flops: {text}")
     if args.report:
         args.report.parent.mkdir(parents=True, exist_ok=True)
-        args.report.write_text(f"netlist {args.netlist}\n" + "\n".join(lines) + "\n")
+        args.report.write_text(f"netlist {args.netlist}\n{tied_spares} spare flops with a tied clock left out\n"
+                               + "\n".join(lines) + "\n")
     print(f"FIGURE gated_flops_pct {share:.1f}")
     return 0 if verdict == "PASS" else 1
 

@@ -7,6 +7,7 @@ folder = sys.argv[1]
 for corner, spread in (("slow", 0.3), ("fast", 0.7)):
     with open(f"{folder}/sinks_{corner}.txt", "w") as stream:
         stream.write(f"# corner {corner}\n")
+        stream.write("# spare flops with a tied clock 0\n")
         for index in range(16):
             arrival = 1.2 + spread * index / 15
             stream.write(f"{arrival:.4f} register u_bad.flop{index}/CLK\n")
