@@ -190,14 +190,17 @@ ci:
 	$(MAKE) early
 	$(MAKE) eco1-sources
 	$(SIGNOFF) run signoff/jtp_eco1.toml --only lock,design,bench -j 4 --out build/signoff_ci_eco1
+	$(SIGNOFF) validate signoff/jtp_eco2.toml
+	$(SIGNOFF) validate signoff/jtp_metal_fix_trial.toml
+	$(SIGNOFF) run signoff/jtp_eco2.toml --only lock,design -j 4 --out build/signoff_ci_eco2
 
 # Whole sign-off from the sources
 # Build every view of the three releases, start the three sign-off runs side by side in the background, run the
 # project's own checks on each layout meanwhile, then wait for the sign-off runs and take the equivalence and
 # correlation steps that read their results. Every step runs even if another fails. Keep the sign-off command off
 # the lines that hold $(MAKE), since make -n runs those lines.
-SIGNOFF_STEPS := views eco1_views eco2_views own_checks eco1_checks eco2_checks signoff eco1_signoff eco2_signoff \
-	correlation eco1_equivalence eco1_correlation eco2_equivalence eco2_correlation
+SIGNOFF_STEPS := views eco1_views eco2_views metal_fix_trial own_checks eco1_checks eco2_checks signoff eco1_signoff \
+	eco2_signoff metal_fix_signoff correlation eco1_equivalence eco1_correlation eco2_equivalence eco2_correlation
 SIGNOFF_RUNS := signoff:jtp eco1_signoff:jtp_eco1 eco2_signoff:jtp_eco2
 
 signoff: gds eco1 eco2
@@ -205,6 +208,7 @@ signoff: gds eco1 eco2
 	$(MAKE) --no-print-directory views; echo $$? > $(FINAL_DIR)/views.status
 	$(MAKE) --no-print-directory eco1-views; echo $$? > $(FINAL_DIR)/eco1_views.status
 	$(MAKE) --no-print-directory eco2-views; echo $$? > $(FINAL_DIR)/eco2_views.status
+	$(MAKE) --no-print-directory metal-fix-trial; echo $$? > $(FINAL_DIR)/metal_fix_trial.status
 	for run in $(SIGNOFF_RUNS); do \
 		step=$${run%%:*}; name=$${run#*:}; \
 		{ $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(FINAL_DIR)/$$step.log 2>&1; \
@@ -218,13 +222,15 @@ signoff: gds eco1 eco2
 		while [ ! -s $(FINAL_DIR)/$$step.status ]; do sleep 20; done; \
 		echo "$$step:"; tail -n 40 $(FINAL_DIR)/$$step.log; \
 	done
+	$(SIGNOFF) run signoff/jtp_metal_fix_trial.toml --only frozen,equiv,routing -j $(SIGNOFF_CORES) \
+		--out build/signoff_metal_fix_trial; echo $$? > $(FINAL_DIR)/metal_fix_signoff.status
 	$(MAKE) --no-print-directory correlation; echo $$? > $(FINAL_DIR)/correlation.status
 	$(MAKE) --no-print-directory eco1-equivalence; echo $$? > $(FINAL_DIR)/eco1_equivalence.status
 	$(MAKE) --no-print-directory eco1-correlation; echo $$? > $(FINAL_DIR)/eco1_correlation.status
 	$(MAKE) --no-print-directory eco2-equivalence; echo $$? > $(FINAL_DIR)/eco2_equivalence.status
 	$(MAKE) --no-print-directory eco2-correlation; echo $$? > $(FINAL_DIR)/eco2_correlation.status
 	@for step in $(SIGNOFF_STEPS); do echo "$$step exit $$(cat $(FINAL_DIR)/$$step.status)"; done
-	@test "$$(cat $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS))) | tr -d '\n')" = 00000000000000
+	@test "$$(cat $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS))) | tr -d '\n')" = 0000000000000000
 
 FORCE:
 
@@ -579,6 +585,10 @@ eco2-checks: $(ECO2_FINAL_DIR)/jtp.gds $(ECO2_SCAN_DIR)/jtp_placed.v $(ECO1_SYNT
 	if $(MAKE) --no-print-directory check-xprop $(ECO2_CHECK_FLAGS) CHECKS_DIR=$(ECO2_CHECKS_DIR)/layout SYNTH_DIR=$(ECO2_XPROP_DIR); \
 	then results="$${results}check-xprop on the layout netlist pass\n"; \
 	else results="$${results}check-xprop on the layout netlist FAIL\n"; status=1; fi; \
+	for check in eco2-digest eco2-checks-bad eco2-digest-bad; do \
+		if $(MAKE) --no-print-directory $$check; then results="$$results$$check pass\n"; \
+		else results="$$results$$check FAIL\n"; status=1; fi; \
+	done; \
 	printf "\nown checks on the release 1.2 layout:\n$$results"; exit $$status
 
 # The kit's extra DRC rules, once on the release 1.2 GDS, from a copy of the configuration that turns them on
@@ -595,3 +605,29 @@ doc/eco2_layout.png: scripts/eco1_picture.py $(ECO2_FINAL_DIR)/jtp.gds $(ECO2_FI
 	$(IMAGEMAGICK) $@ -colors 8 $@
 
 eco2-picture: doc/eco2_layout.png
+
+# Both correlation figures on the release 1.2 layout
+eco2-correlation:
+	$(MAKE) --no-print-directory correlation RC_DIR=$(ECO2_DIR)/rc RC_RUN="the release 1.2 layout in $(ECO2_FINAL_DIR)" \
+		RC_GLOBAL_DB=$(ECO2_ROUTE_DIR)/jtp_routed.odb RC_ROUTED_DB=$(ECO2_FINAL_DIR)/jtp.odb \
+		RC_ROUTED_DEF=$(ECO2_FINAL_DIR)/jtp.def RC_SLOW_SPEF=build/signoff/jtp_eco2/parasitics/slow_1p08V_125C.spef \
+		RC_FAST_SPEF=build/signoff/jtp_eco2/parasitics/fast_1p32V_m40C.spef
+
+# Digest of the cells and fill of release 1.2, committed so that a later metal-only fix can show that it starts from
+# the layout that was released
+ECO2_DIGEST ?= $(ECO2_COMMITTED_VIEWS_DIR)/base_layers.txt
+
+.PHONY: eco2-digest eco2-digest-commit eco2-digest-bad
+eco2-digest: scripts/base_digest.py $(ECO2_FINAL_DIR)/jtp.def
+	python3 scripts/base_digest.py $(ECO2_FINAL_DIR)/jtp.def --expect $(ECO2_DIGEST)
+
+eco2-digest-commit: scripts/base_digest.py $(ECO2_FINAL_DIR)/jtp.def
+	python3 scripts/base_digest.py $(ECO2_FINAL_DIR)/jtp.def --write $(ECO2_DIGEST)
+
+# The comparison must fail on a layout with one filler cell moved by a site.
+eco2-digest-bad: scripts/base_digest.py tests/cases/base_digest_bad/move_fill.py $(ECO2_FINAL_DIR)/jtp.def
+	mkdir -p $(ECO2_CHECKS_DIR)/digest_bad
+	python3 tests/cases/base_digest_bad/move_fill.py $(ECO2_FINAL_DIR)/jtp.def $(ECO2_CHECKS_DIR)/digest_bad/jtp.def
+	! python3 scripts/base_digest.py $(ECO2_CHECKS_DIR)/digest_bad/jtp.def --expect $(ECO2_DIGEST) \
+		| tee $(ECO2_CHECKS_DIR)/digest_bad/check.log
+	grep -q '^base_digest: FAIL: the layout differs from the released one' $(ECO2_CHECKS_DIR)/digest_bad/check.log

@@ -54,11 +54,21 @@ foreach group $groups {
 puts "eco2: [llength $spare_cells] spare cells in [llength $groups] groups, $inputs inputs on $ties tie cells"
 detailed_placement
 check_placement -verbose
+
+# Lock the spares where they landed, so that a later repair cannot move them
+foreach inst $spare_cells {
+    $inst setPlacementStatus LOCKED
+}
+
+# Report the groups, their reach and the clock leaves near them
 set centres [spare_report_groups $groups $reports/groups.txt]
 lassign [spare_worst $samples $centres] worst worst_sample
 puts [format "eco2: worst distance from a row point to the centre of its nearest group %.1f um, at %.1f %.1f" \
     $worst {*}$worst_sample]
 if {$worst > $spare_radius} { error "eco2: a row point lies beyond $spare_radius um from every group" }
+set worst_manhattan [spare_worst_manhattan $samples $centres]
+puts [format "eco2: worst distance along the axes from a row point to the centre of its nearest group %.1f um" $worst_manhattan]
+spare_report_clock_taps $centres $reports/clock_taps.txt
 
 # Connect the supplies while the spares may still be edited, check them, and only then mark the spares dont_touch
 # global_connect skips dont_touch cells.
@@ -89,7 +99,8 @@ foreach inst $spare_cells { dict incr masters [[$inst getMaster] getName] }
 set channel [open $reports/changes.txt w]
 dict for {master count} $masters { puts $channel "$master $count" }
 puts $channel "[llength $spare_cells] cells added in [llength $groups] groups, [llength $spare_nets] tie nets added, 0 nets of the release changed"
-puts $channel [format "worst distance from a row point to the centre of its nearest group %.1f um" $worst]
+puts $channel [format "worst distance from a row point to the centre of its nearest group %.1f um, %.1f um along the axes" \
+    $worst $worst_manhattan]
 close $channel
 puts "eco2: [llength $spare_cells] cells added ($masters), [llength $spare_nets] nets added"
 write_db $route_dir/${design}_routed.odb

@@ -4,8 +4,9 @@
 # The groups are laid out for a radius 5 um less, which leaves room for the centres to move when the cells are legalized.
 set spare_radius [setting SPARE_RADIUS 200.0]
 set spare_layout_radius [expr {$spare_radius - 5.0}]
-# Most inputs on one tie cell
+# Most inputs on one tie cell, and the fanout limit of the kit's Liberty
 set spare_tie_fanout 8
+set spare_max_fanout 8
 # Sampling step of the standard-cell rows for the distance figure, in um along each row
 set spare_sample_step 10.0
 
@@ -362,4 +363,80 @@ proc spare_open_supplies {} {
         }
     }
     return $open
+}
+
+# Clock root of a net, traced back through the buffers and clock gates that drive it
+proc spare_clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Nearest clock leaf with room for one more load, for each group and clock
+# A leaf is a net that drives register clock pins. A used spare flop hangs on such a leaf, or on the group's clock
+# buffer where none lies near.
+proc spare_report_clock_taps {centres path} {
+    global spare_max_fanout
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach net [$block getNets] {
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { incr flops }
+        }
+        if {!$flops} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[string match spare_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads >= $spare_max_fanout} continue
+        lappend leaves [list [$net getName] [spare_clock_root $net] [spare_centre $inst] $loads]
+    }
+    set channel [open $path w]
+    puts $channel "# group clock leaf loads distance_um"
+    set worst {}
+    foreach item $centres {
+        lassign $item name centre
+        foreach clock {clk reg_clk} {
+            set best ""
+            foreach leaf $leaves {
+                lassign $leaf leaf_name root place loads
+                if {$root ne $clock} continue
+                set distance [spare_distance $centre $place]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf_name $loads] }
+            }
+            if {$best eq ""} { error "eco2: no $clock leaf has room for another load" }
+            lassign $best distance leaf_name loads
+            puts $channel [format "%s %s %s %d %.1f" $name $clock $leaf_name $loads $distance]
+            if {![dict exists $worst $clock] || $distance > [dict get $worst $clock]} { dict set worst $clock $distance }
+        }
+    }
+    close $channel
+    dict for {clock distance} $worst {
+        puts [format "eco2: every group has a %s leaf with room for another load within %.1f um, list in %s" $clock $distance $path]
+    }
+}
+
+# Worst distance from a sample to its nearest group along the axes, as a wire runs
+proc spare_worst_manhattan {samples groups} {
+    set worst 0.0
+    foreach sample $samples {
+        set nearest ""
+        foreach group $groups {
+            set place [lindex $group 1]
+            set distance [expr {abs([lindex $sample 0] - [lindex $place 0]) + abs([lindex $sample 1] - [lindex $place 1])}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        set worst [expr {max($worst, $nearest)}]
+    }
+    return $worst
 }
