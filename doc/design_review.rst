@@ -434,3 +434,161 @@ interface, and no other file. Rows 6.1 and 6.2 concern the ECO method, which the
      - Only clk flops between two clk flops move, and the ECO writes its own chain order
        (``build/eco1/route/chains.txt``), which the checks read.
      - ``make eco1-checks``: scan shift and floorplan check with the ECO's chain order.
+
+
+Release 1.2, first review
+-------------------------
+
+The first review of the spare cells read the plan of the change against release 1.1. Its fixes were made
+in the plan before the change was specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 7.1
+     - Spare cells marked dont_touch when their ties are connected are skipped by ``global_connect``, so
+       about 1,800 supply pins stay open and the grid check fails. A later fix also cannot take a
+       dont_touch input off its tie.
+     - high
+     - The ECO stage connects and checks the supplies before it marks the spares dont_touch, and stops if
+       a spare supply pin is open. A later fix lifts dont_touch on the spares it uses and sets it again.
+     - Sign-off grid and lvs of ``jtp_eco2`` (run 22: grid 7 of 7 items, lvs 12 of 12). The metal-only trial lifted dont_touch on one
+       spare buffer, reconnected it and routed it (*Layout flow*, "Metal-only fix").
+   * - 7.2
+     - Fill taken out and put back removes every filler of release 1.1, and read as start cells that would
+       be about 100,000 removed cells.
+     - low, refuted in part
+     - Release 1.1 did the same with cells_removed 0, so fill is not counted. The order is fill out, groups
+       placed, fill back, and a later metal-only fix leaves the fill as it is.
+     - Sign-off frozen check of ``jtp_eco2`` (run 22: cells_added 1,078, nets_rerouted 398).
+   * - 7.3
+     - Only release 1.0 cells were dont_touch in release 1.1, so the routed ECO stage could resize or
+       remove release 1.1's own ECO cells and repair buffers.
+     - medium
+     - Every cell of release 1.1 is locked and dont_touch during the ECO, its own ECO cells and buffers
+       included. The goals on cells_added and nets_rerouted are twice the ECO's own counts.
+     - Sign-off frozen goals of ``jtp_eco2``: cells_moved, cells_resized and cells_removed 0 (run 22: cells_added 1,078, nets_rerouted 398).
+   * - 7.4
+     - A fix in the register-port front end clocked from clk and the core reset makes an unsynchronized
+       crossing and breaks the register-port reset rule, and a clk flop stitched between two reg_clk flops
+       misses shift hold by about 1.2 ns.
+     - high
+     - A used spare flop takes the clock, reset and chain segment of the domain it joins (reg_clk ahead of
+       the lockup latch, clk behind it).
+     - The rule in the specification ("Spare cells") and the integration notes. *Open*: the trial used a
+       spare buffer, so no spare flop has been connected yet. The first metal-only fix that uses one
+       exercises the rule.
+   * - 7.5
+     - A 1-bit enable that resets to 1 uses both inverters, the mux, the decode gates and the buffer for a
+       reset tap, and a scan enable tap is then a ninth load on a full buffer, which fails the fanout check.
+     - medium
+     - Each group holds two sg13g2_buf_2 for the reset and scan enable taps, with five tie cells.
+     - The group contents in the floorplan check of ``make eco2-checks``, and the sign-off fanout check of
+       ``jtp_eco2`` (run 22: electrical, 19 of 19 items).
+
+The review also noted that two flops of one group stitched into one chain give 970 flops against 968, so
+a fix rebalances the chains with metal alone, and that a fix that drives two SRAM inputs may need more than
+the group's one delay cell for their 1.0 ns input hold and then takes a second group's.
+
+Release 1.2, second review
+--------------------------
+
+The second review read the requirements, the plan and the specification of the spare cells, and no other
+file. Its cases were checked against the ECO stage and its layout before release, and rows 8.2, 8.4, 8.5 and
+8.10 changed the stage, its reports or its checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 8.1
+     - The database refuses to reconnect any pin of a dont_touch cell, so a fix that lifts dont_touch on the
+       spares alone stops at the first pin of a release cell that it moves (the clock gate's enable, the
+       next flop's scan input). Reusing the routed ECO stage would add delay cells and diodes, which change
+       the base layers.
+     - high
+     - The metal-only fix stage lifts dont_touch on every cell whose pin the fix moves, spares and release
+       cells alike, and sets it again. It runs no repair, placement or fill command, and it stops if any cell
+       is added, removed, moved, resized or turned.
+     - The metal-only trial moved two loads of a release net behind a spare buffer: base layers unchanged
+       (run 22). *Open*: no fix with a spare flop and a chain restitch has been run.
+   * - 8.2
+     - Databases and GDS are not committed, so a later fix is checked against a rebuild of release 1.2, and
+       a rebuild that differs by one repair buffer would pass against a layout that is not on the wafers.
+     - high
+     - A digest of every cell of release 1.2 with its master, place and orientation, fill included, is
+       committed with the release views (``views/release_1.2/base_layers.txt``), and ``make eco2-digest``
+       compares a rebuild with it. The kit's cell layouts are not in the digest.
+     - ``make eco2-checks`` (digest equal, run 22), and the digest check failing on a layout with one
+       filler moved by a site (``make eco2-digest-bad``).
+   * - 8.3
+     - Marking fill dont_touch before it is taken out stops the fill removal, and with every release cell
+       dont_touch the routed ECO stage cannot put a delay cell in front of a release flop, with 0.07 ns of
+       hold margin.
+     - high, refuted
+     - The stage marks every cell but the fill. A probe of the routed ECO stage on the release 1.2 database
+       with the hold margin raised from 0.01 to 0.10 ns inserted 2,281 hold buffers and resized, moved or
+       removed no release cell, so repair is not blocked.
+     - Run 22 (fill out and back in the ECO stage) and the probe (a probe on run 22, not kept as a check).
+   * - 8.4
+     - The spares were placed but not locked, so a later repair that legalizes new cells could move them,
+       and no frozen figure counts a spare.
+     - medium
+     - The stage locks the spares once they are legalized. The probe above, run before this fix, moved
+       none of them.
+     - The stage (``flow/eco2.tcl``) and the final DEF, in which every spare is fixed.
+   * - 8.5
+     - A used spare flop may find no clock leaf with room, since leaves and nodes can be at the fanout limit
+       of 8, and a new leaf from the group's buffer is clocked about 40 ps early at the fast corner.
+     - medium
+     - The fix rules take a leaf with room behind the right clock gate first, and the group's clock buffer
+       from a node with room second, with hold checked at the fast corner. The stage reports, for each group,
+       the nearest clk and reg_clk leaf with room (``reports/clock_taps.txt``).
+     - ``reports/clock_taps.txt`` of run 22: a clk leaf with room within 18 um of half the groups and 287 um of the worst, a reg_clk leaf 83 um from g33. *Open*: no fix with a spare flop has been run.
+   * - 8.6
+     - The group mix is thin: a flop that drives an SRAM input takes the group's only delay cell, and a bit
+       that resets to 1 takes both inverters. The review proposed an sg13g2_sdfrbp_1 and a second delay cell.
+     - medium
+     - Not adopted: the group contents are the specification's. A fix that needs more cells takes them from
+       the next group, which stands at most one grid pitch (about 270 um) away.
+     - The group contents in the floorplan check of ``make eco2-checks``.
+   * - 8.7
+     - The router takes up existing nets, clock nets included, around the new cells, and nothing limits
+       that but the count of nets routed again.
+     - medium
+     - Measured rather than prevented. On run 22 the router took up 153 nets of release 1.1, 16 of them clock nets. Clock insertion stayed 2.117 ns at the slow corner, skew went from 0.433 to 0.434 ns, and the sign-off read hold +0.070 ns in both releases.
+     - ``scripts/rerouted_nets.py`` on the final DEFs of releases 1.1 and 1.2, and the clock and hold figures
+       of both releases.
+   * - 8.8
+     - 98 flops with a tied clock might upset the sign-off's timing, crossing and equivalence checks, and an
+       exception for them in the shared constraints would match nothing in releases 1.0 and 1.1.
+     - medium, refuted
+     - None needed: the sign-off of ``jtp_eco2`` passes with no entry for the spares, and the constraints
+       are those of releases 1.0 and 1.1.
+     - Sign-off of ``jtp_eco2`` (run 22, with no entry for the spares).
+   * - 8.9
+     - A used spare looks like a free one, so the next fix could take it again.
+     - low
+     - A spare is free while every input sits on its group's tie nets and no output is loaded, which the fix
+       stage checks before it hands one out. The spare rules of the floorplan check hold every spare free, so
+       they must learn the used spares before they run on a layout after a fix.
+     - The metal-only trial (the used buffer is no longer free). *Open*: the floorplan check's spare rules
+       take no list of used spares yet.
+   * - 8.10
+     - The 200 um reach is a straight line, which is up to 283 um of wire, and one spare gate at the end of
+       such a wire costs about 1.15 ns of the 1.4 ns of setup margin.
+     - low
+     - The stage also reports the worst distance along the axes, and the specification states the delay
+       that such a wire adds.
+     - Run 22: 195.4 um in a straight line and 276.2 um along the axes.

@@ -315,6 +315,196 @@ runs the own checks on the ECO layout, ``make eco1-equivalence`` proves the layo
 patched RTL, and ``make eco1-picture`` draws the layout with the new cells marked.
 
 
+Spare cells
+-----------
+
+Release 1.2 adds groups of spare cells to the routed layout of release 1.1 (*jtp specification*,
+"Spare cells"), so that a later fix needs only new metal and via masks. ``make eco2`` runs
+``flow/eco2.tcl`` on the final database of release 1.1:
+
+1. It locks every cell of the release in place and marks it dont_touch, release 1.1's own ECO cells and
+   repair buffers included. No pin of the release changes here, so the mark can come first.
+2. It opens incremental global routing and takes the fill out.
+3. It finds the group places (below), makes each group's 17 logic cells and 5 tie cells at its place,
+   ties every input low and legalizes the new cells in the free sites around the locked ones.
+4. It connects the supplies with ``global_connect``, checks that no supply pin of a spare is open, runs
+   the flow's supply check and only then marks the spares dont_touch, because ``global_connect`` skips a
+   dont_touch cell.
+5. It puts the fill back and routes the tie nets. The flow's routed ECO stage, final stage and GDS
+   follow unchanged.
+
+The clock buffer of a group is the leaf size of the tree, taken by query as the buffer that drives most
+register clock pins (sg13g2_buf_2, 7,569 of the 7,741 pins that a buffer drives, run 22). The delay cell
+is the one that hold repair used most (sg13g2_dlygate4sd3_1, 1,052 of 1,100 delay cells, run 22).
+
+The groups are placed by these rules:
+
+- The standard-cell regions are the placement rows, which the floorplan cut under every SRAM and its
+  halo. The stage cuts them at every x where a row starts or ends and joins the abutting rows of each
+  column into rectangles. The layout has no placement blockage, and the stage stops if it finds one.
+- Each region gets a grid of equal cells with a group at each centre. For a region of width W and
+  height H in L lines and C columns, every point of a cell lies within the radius r of its centre when
+  (W/2C)^2 + (H/2L)^2 <= r^2. The stage takes the L and C with the fewest nodes.
+- The grid is laid out for r = 195 um, so that the centre of a group may move by 5 um when its cells are
+  legalized and still serve every row point within 200 um.
+- The row point nearest the centre of each often-changed block takes the place of the nearest grid node.
+  The blocks are found by instance name (``u_regs`` and ``u_regport``, ``u_control``,
+  ``u_proc.u_rsqrt``, ``u_spreader.chip_data``, ``u_intake.est_*`` and ``u_intake.sym_*``).
+- While a row point, sampled every 10 um along each row, lies beyond r from every group, a group is
+  added at the worst such point.
+
+On release 1.1 the regions and grids are these (run 22):
+
+==============================  ==================  ============  ====================
+Region                          Size (um)           Grid          Corner to centre
+==============================  ==================  ============  ====================
+West column, symbol channel     795 x 76            3 x 1         138 um
+West column, middle             795 x 858           3 x 3         195 um
+West column, estimate channel   795 x 76            3 x 1         138 um
+Middle column                   804 x 1,701         3 x 7         181 um
+East column, response channel   795 x 363           6 x 1         193 um
+East column, factor band        795 x 283           3 x 1         194 um
+==============================  ==================  ============  ====================
+
+The 45 grid nodes, six of them moved beside the blocks, left four row points beyond 195 um (up to
+264 um, beside the sequencer, whose group took a node 212 um away). Four groups were added there, so
+release 1.2 has 49 groups, 1,078 cells (833 logic cells, 1.33% of the 62,491 placed standard cells) and
+15,470 um2 of cell area, 0.58% of the row area. Each spare cell landed within 63 um of its group's
+place, and the worst distance from a row point to the centre of its nearest group is 195.4 um, or
+276.2 um along the axes. The stage locks the spares where they landed, so that a later repair cannot move
+them.
+
+For a used spare flop the stage lists, in ``build/eco2/route/reports/clock_taps.txt``, the nearest leaf of
+clk and of reg_clk with room for another load under the fanout limit of 8. Half the groups have a clk leaf
+with room within 18 um. The worst are three groups in the west column's middle area, which holds few
+flops, at up to 287 um, and a fix there takes the group's clock buffer. The reg_clk leaves lie in the
+register-port front end, 83 um from group g33 and 213 um from the group beside the register block.
+
+The routed ECO stage found nothing to repair, and the final stage read the same slack as for release 1.1
+(setup +1.404 ns, hold +0.073 ns). Release 1.2 took under two minutes from the routed release 1.1 to
+GDS on four threads. ``make eco2-checks`` runs the own checks on its layout, ``make eco2-equivalence``
+proves its netlist equal to the patched RTL of release 1.1, and ``make eco2-picture`` draws it with the
+spare cells marked. ``signoff/jtp_eco2.toml`` holds it against the final DEF of release 1.1 with no
+cell moved, resized or removed.
+
+
+Metal-only fix
+--------------
+
+A fix after tape-out may change only the metal and via layers. The base layers hold every cell and the
+fill, so the fix must keep every cell of release 1.2 at its place, with its master and orientation, and
+build new logic from the spare cells (*jtp specification*, "Spare cells"). ``flow/metal_fix.tcl`` makes
+such a fix on a routed database. You write the edit as a fix file of your own, which the stage sources,
+and run it with::
+
+    make metal-fix METAL_FIX_EDIT=eco/fix_name.tcl METAL_FIX_DIR=build/fix_name
+
+=====================  ============================  ===================================================
+Variable               Default                       Meaning
+=====================  ============================  ===================================================
+``METAL_FIX_START``    ``build/eco2/final/jtp.odb``  routed database that the fix starts from
+``METAL_FIX_EDIT``     none                          the fix file
+``METAL_FIX_DIR``      ``build/metal_fix``           the stage's folder, with the final views in
+                                                     ``final/``
+=====================  ============================  ===================================================
+
+The target runs the stage, then the flow's final stage (with ``ECO_DIR`` set to the fix folder and
+``FINAL_DIR`` to its ``final/``) and the GDS merge, both unchanged. The start database is hashed into the
+stage's stamp but is no prerequisite, so the target never sets off a rebuild of the release it starts
+from. Give every fix a folder of its own, since the stage writes nothing outside it.
+
+The stage runs these steps:
+
+1. It reads the start database with both corners and the functional constraints, and extracts it as the
+   routed ECO stage does, so that the fix file can time nets on extracted wires.
+2. It records the master, location and orientation of every instance, fill included.
+3. It opens incremental global routing and sources the fix file.
+4. It checks that every spare flop that the fix uses takes a clock, and that its reset, scan input and
+   scan enable are off the tie nets.
+5. It sets dont_touch again on the spares used and on every cell of the release whose pin moved.
+6. It takes the wires off every touched net, closes incremental global routing and routes in detail.
+   The router may also move neighbouring wires, which a metal-only fix allows.
+7. It checks the rules and antennas and compares every instance with its record. Any added, removed,
+   moved, resized or turned cell stops the stage, and so does any violation. Diodes and moved cells
+   cannot clear a violation in a metal-only fix, so you must change the edit instead (for example, take a
+   spare of another group).
+8. It writes ``jtp_eco.odb`` and ``jtp_eco.def``, extracts again and prints setup and hold slack at both
+   corners of every touched net. ``reports/changes.txt`` lists the spares used and the nets touched.
+
+The fix file must change the netlist through the procedures of ``flow/metal_fix_edit.tcl`` alone, so
+that every spare used and every touched net is recorded. It must never call ``remove_fillers``,
+``filler_placement``, ``detailed_placement`` or any repair command, and it may use every query of the
+router and the timer.
+
+==================================  ====================================================================
+Procedure                           What it does
+==================================  ====================================================================
+``fix_spare NAME``                  checks that the spare is free (inputs on its group's tie nets,
+                                    outputs unloaded), lifts its dont_touch, records it as used and
+                                    returns it
+``fix_connect INST PIN NET``        moves the pin to the net (a name or a handle) and records both nets
+                                    as touched. It lifts dont_touch on a cell of the release for the
+                                    edit and refuses a spare that ``fix_spare`` has not taken
+``fix_disconnect INST PIN``         takes the pin off its net and records the net
+``fix_net NAME``                    makes a new net, recorded as touched
+``fix_slacks NET``                  worst setup and hold slack through the net's driver at both corners
+``fix_is_free INST``                whether a cell is a free spare
+``fix_centre INST``                 centre of a cell, in um
+``fix_distance A B``                distance between two places, in um
+==================================  ====================================================================
+
+The groups and their places are listed in ``build/eco2/route/reports/groups.txt``. A spare flop that
+the fix uses must take the clock, reset and chain segment of the domain that it joins:
+
+================================  =======  =========================  ================================
+Flop joins                        Clock    Reset                      Chain segment
+================================  =======  =========================  ================================
+the register-port front end       reg_clk  the register-port reset    the reg_clk part, ahead of the
+                                                                      lockup latch
+any other logic                   clk      the core reset             the clk part, behind the latch
+================================  =======  =========================  ================================
+
+Take the flop's clock from a leaf behind the clock gate of the registers that it joins. Where the nearest
+leaves already drive the fanout limit of 8, drive the group's clock buffer (``spare_gNN_clock_0``) from a
+tree node and hang the flop on it. Tap the reset and scan enable trees through the group's two tap
+buffers in the same way. Stitch the flop into a chain by its ``SCD`` and move boundary flops between
+neighbouring chains until the eight lengths differ by at most one, all with ``fix_connect``. Your fix
+file must also write the new chain order in the form of ``build/place/chains.txt`` into the fix folder,
+for the scan shift check. The stage checks only that the flop is clocked and untied, so the domain and
+the chain lengths are left to you and to that check.
+
+``make metal-fix-trial`` copies the final database of release 1.2 to
+``build/metal_fix_trial/jtp_start.odb`` and runs the stage on the copy with
+``tests/cases/metal_fix_trial.tcl``. The trial takes the first group whose spare buffer has a signal net
+with every pin within 100 um of it that meets these conditions: two to six loads, no clock, supply,
+scan, reset, port, SRAM, spare or hold-chain pin, setup slack of at least 3 ns at the slow corner and
+hold slack of at least 0.3 ns at the fast corner. It connects the buffer to that net and moves every
+load of the net behind it.
+``make metal-fix-trial-signoff`` then runs the sign-off's ``frozen`` (``base_layers`` against the final
+DEF of release 1.2), ``equiv`` and ``routing`` checks on the result.
+
+On run 22 the trial put ``spare_g01_buf_0`` into the net ``_019132_`` (driver ``_060258_/Y``, two loads, every pin
+within 42 um of the buffer). Three nets were routed again: that net, the new net
+``metal_fix_trial_buffered`` and the tie net ``spare_g01_low_3``. The slacks after come from the final
+stage's extraction.
+
+========================================  ============  ============
+Slack (ns)                                Release 1.2   Trial
+========================================  ============  ============
+``_019132_``, setup at the slow corner    +7.777        +7.577
+``_019132_``, setup at the fast corner    +8.834        +8.763
+``_019132_``, hold at the slow corner     +0.857        +1.069
+``_019132_``, hold at the fast corner     +0.315        +0.392
+Block, worst setup                        +1.404        +1.404
+Block, worst hold                         +0.073        +0.073
+========================================  ============  ============
+
+The stage took about 20 s on four threads, the final stage 18 s and the GDS merge 25 s. The sign-off
+found the base layers unchanged (``0 changes``, with 0 cells added, removed, resized or moved and 3 nets
+routed again), proved the layout netlist equal to the synthesized netlist of release 1.1, and found no
+rule violation, open or short, in 8 minutes. A fix that uses a spare flop has not been tried.
+
+
 Technology set-up
 =================
 

@@ -475,6 +475,7 @@ Release     Committed LEF and Liberty               Rebuilt with
 ==========  ======================================  ==============================================
 1.0         ``views/``                              ``make views`` (``build/final/views/``)
 1.1         ``views/release_1.1/``                  ``make eco1-views`` (``build/eco1/final/views/``)
+1.2         ``views/release_1.2/``                  ``make eco2-views`` (``build/eco2/final/views/``)
 ==========  ======================================  ==============================================
 
 The abstracts of both releases are the same file. In the timing views of run 20, 16 of the 767 arcs of
@@ -485,6 +486,34 @@ chains are longer: each of the eight holds 968 flops in release 1.1, against 966
 and the chain order is in ``build/eco1/route/chains.txt``. Shift the chains with that length. The
 clock tree of release 1.0 is kept, and the new flops hang on leaves of the gate that clocks the slot
 results, so the insertion delay and skew at the ports are those of release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 adds 49 groups of spare cells to the routed layout of release 1.1, so that a later fix can be
+made in the metal and via layers alone (*jtp specification*, "Spare cells"). The function, ports, pins,
+outline and the place of every cell of release 1.1 are unchanged, and the sign-off of release 1.2 checks
+that against the final DEF of release 1.1. The abstract is the same file as for releases 1.0 and 1.1,
+and the scan chains keep 968 flops each in the order of release 1.1 (``build/eco1/route/chains.txt``).
+The spare cells add no clock load, and the idle power at the typical corner went from 1.705 to 1.706 mW
+(run 22).
+
+A later fix uses the spares of the nearest group by name (``spare_gNN_ROLE_N``). It must keep these
+rules, so that the base layers of release 1.2 stay as they are:
+
+- Lift dont_touch only on the spares that the fix uses, connect them, and set dont_touch again.
+- Give a used spare flop the clock, reset and chain segment of the domain it joins: reg_clk, the
+  register-port reset and the reg_clk part of a chain (ahead of the lockup latch) inside the
+  register-port front end, and clk, the core reset and the clk part of a chain (behind the latch)
+  everywhere else. Take its clock from a leaf behind the clock gate of the registers it joins, or from
+  the group's clock buffer driven from a tree node where the nearest leaves are at the fanout limit of 8.
+- Tap the reset and scan enable trees through the group's two sg13g2_buf_2 where the nearest buffer is
+  at the fanout limit.
+- Stitch the chains again with metal alone so that the eight lengths differ by at most one, moving
+  boundary flops between neighbouring chains.
+- Add no cell, and leave the fill as it is, because the base layers include it.
+
+*Layout flow*, "Metal-only fix", gives the stage that makes such a fix and the trial that was run with it.
 
 Known limits
 ------------

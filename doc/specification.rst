@@ -862,6 +862,53 @@ first stage of a synchronizer. The first placement has eight chains of 976 or
 ``build/place/chains.txt``, one element a line (chain, position, kind, clock,
 name), for the floorplan check and the scan shift simulation.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries groups of spare cells, so that a later fix can be made in the metal
+and via layers alone. Each group holds what a small change in control, register or datapath logic
+needs, within a short wire:
+
+================================  ======  ==============================================================
+Cell                              Count   Use
+================================  ======  ==============================================================
+sg13g2_sdfrbpq_1                  2       a register bit, the block's own scan flop with reset
+sg13g2_mux2_1                     1       a select, or a register that holds its value
+sg13g2_nand2_1, sg13g2_nor2_1     2 each  decode and enables
+sg13g2_a21oi_1, sg13g2_o21ai_1    1 each  a term added to existing logic
+sg13g2_xor2_1                     1       a parity or a sign
+sg13g2_inv_2                      2       polarity, or a flop that must reset to 1
+sg13g2_buf_4                      1       a load split or a long wire
+sg13g2_buf_2                      2       taps on the reset and scan enable trees
+sg13g2_buf_2 (clock)              1       a new clock leaf, the leaf size of the tree
+sg13g2_dlygate4sd3_1              1       a hold fix, the delay cell that hold repair uses most
+sg13g2_tielo                      5       ties, at most 8 inputs each
+================================  ======  ==============================================================
+
+That is 17 logic cells with 36 inputs and 5 tie cells a group. Every input is tied low and every output
+is left open, so a spare flop is held in reset with its clock and scan enable low. Spare flops take no
+clock and stay out of the scan chains, which keep 968 flops each. Spare cells are dont_touch, so
+timing repair never uses, resizes or removes them. A cell is named ``spare_gNN_ROLE_N`` (for example
+``spare_g07_flop_1`` or ``spare_g30_tie_4``) and its tie nets ``spare_gNN_low_N``, where ``gNN`` is
+the group.
+
+The groups lie on a grid over the standard-cell regions, which are the placement rows. No row point
+lies further than 200 um, in a straight line, from the centre of its nearest group, and one group stands
+beside each block that changes most often: the register block, the sequencer, the reciprocal square
+root, the spreader's output registers and the intake of each stream. Release 1.2 has 49 groups
+(*Layout flow*, "Spare cells", derives them). A group takes about 316 um2, and the 49 take 0.58% of the
+row area. Along the axes, as a wire runs, the worst distance is 276 um. A spare gate at the end of such a
+wire and back costs about 1.1 ns at the slow corner (an estimate from the cell tables), so a path with
+less than about 1.5 ns of setup slack takes one spare gate at most.
+
+A fix that uses a spare flop gives it the clock, reset and chain segment of the domain it joins. Inside
+the register-port front end that is reg_clk, the register-port reset and the reg_clk part of a chain,
+ahead of its lockup latch. Everywhere else it is clk, the core reset and the clk part of a chain, behind
+the latch. The flop's clock comes from a leaf behind the clock gate of the registers it joins, or from
+the group's clock buffer driven from a tree node. The chains are stitched again with metal alone so
+that the eight lengths still differ by at most one. The fix lifts dont_touch on the spares it uses,
+connects them, sets dont_touch again, and leaves the fill as it is.
+
 Placement results
 -----------------
 

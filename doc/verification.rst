@@ -565,3 +565,69 @@ on the patched RTL are mutants 7, 96, 99 and 108 of release 1.0.
 The own checks run on the ECO layout with ``make eco1-checks``. The idle power check takes its activity
 from the release 1.0 testbench and RTL, which the ECO layout must match cycle for cycle, because that
 testbench never reads 0x018.
+
+
+Release 1.2
+-----------
+
+Release 1.2 changes no function, so its RTL, model and testbench are those of release 1.1, and the
+sign-off of ``jtp_eco2`` runs the release 1.1 testbench. Its own checks run on the release 1.2 layout
+with ``make eco2-checks``: the four-state check after reset (on the synthesized and on the layout
+netlist), scan shift through all eight chains, the gating ratio, the idle power ratio, the floorplan and
+scan targets with the spare rules below, clock insertion and skew, and the digest of the released cells.
+
+Spare cell checks
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 contains 49 groups of spare cells, added by ECO to the routed
+layout of release 1.1. Each group holds 17 logic cells and 5 ``sg13g2_tielo``
+cells, named ``spare_gNN_ROLE_N``. Every spare input is tied low, no spare
+output is loaded and every spare cell is dont_touch. The own checks on the
+release 1.2 layout (``make eco2-checks``) hold the groups to these rules.
+
+When you run ``make check-floorplan`` with ``FLOORPLAN_SPARE_FLAGS`` set, as
+``make eco2-checks`` does from ``ECO2_FLOORPLAN_SPARE_FLAGS`` in
+``eco/eco2_checks.mk``, ``scripts/check_floorplan.py`` adds the items below to
+its usual ones. The DEF carries no dont_touch marks, so the make rule first
+lists the spare cells of the database with ``scripts/spare_cells.tcl``. The
+spare flops stay out of the chain cover figure and must be on no chain.
+
+====================  =====================================================
+Item                  Rule
+====================  =====================================================
+``spare groups``      The DEF holds exactly 49 groups.
+``spare contents``    Each group holds exactly its listed cells and masters.
+``spare ties``        Every spare input is on a net driven by a
+                      ``sg13g2_tielo`` (pin ``L_LO``), at most 8 inputs a net.
+``spare outputs``     No output of a spare logic cell drives a load.
+``spare dont_touch``  Every spare cell of the DEF is dont_touch in the
+                      database.
+``spare distance``    No point of a standard-cell row, sampled every 10 um
+                      along its centre line with both ends included, lies
+                      more than 200 um from the centre of its nearest group.
+====================  =====================================================
+
+A group centre is the mean of the centres of its cells. On release 1.2 the
+worst distance is 195.4 um, from the row point at 10.1, 361.0 um to the centre
+of group g03.
+
+The gating and clock-tree checks give their figures over clocked flops only.
+A flop named ``spare_*`` whose clock pin is on a tie cell net is left out, and
+the number left out is printed (98 on release 1.2). Any other flop without a
+clock still fails the gating check, and a spare flop that has a real clock is
+counted like any other flop.
+
+``make eco2-checks-bad`` must pass before you rely on the spare rules. It
+writes two copies of the release 1.2 DEF with the generators in
+``tests/cases/check_floorplan_bad/``, runs the floorplan check with the spare
+rules on each, and compares the failed items with the expected lists.
+
+==================  ===========================================  ====================================
+Generator           Bad input                                    Expected failed items
+==================  ===========================================  ====================================
+``untie_spare.py``  ``spare_g07_xor_0/A`` taken off its tie net  ``spare ties``
+``drop_group.py``   Group g45 removed                            ``spare groups``, ``spare distance``
+==================  ===========================================  ====================================
+
+Without group g45 the worst distance is 259.0 um, which is over the 200 um
+limit.
