@@ -384,7 +384,9 @@ interface, and no other file. Rows 6.1 and 6.2 concern the ECO method, which the
        A hold miss between two cells of release 1.0 (a rewired scan link) could still not be repaired by the
        flow's routed ECO stage.
      - Run 20: the routed ECO stage found no violation (hold +0.073 ns in both modes), so no repair was
-       needed. *Open*: no case with a hold miss between two release 1.0 cells was tried.
+       needed. A probe of release 1.2, with every release cell dont_touch and the hold margin raised to
+       0.10 ns, later had the routed ECO stage insert 2,281 hold buffers without touching a release cell
+       (row 8.3), so such a repair is not blocked.
    * - 6.2
      - "The nearest leaf of the clk tree" is almost surely gated by another enable: on the lane tree the
        GAIN flops get no edge in the cycle the slot becomes ready, and GAIN shows the slot before. New

@@ -772,7 +772,8 @@ Threads and run times
 
 Every layout stage runs on 4 threads, set once in ``flow/settings.tcl`` and not taken from the
 environment. Synthesis, the equivalence check, the simulations and the sign-off command (``-j 4``) use 4
-as well. At four threads the flow repeats exactly. The clock-tree stage of run 9, run twice, wrote the
+as well, except in ``make signoff``, which runs its three sign-offs side by side at 3 threads each
+(``SIGNOFF_CORES``). At four threads the flow repeats exactly. The clock-tree stage of run 9, run twice, wrote the
 same DEF byte for byte, the final DEF of run 12 equals that of run 11, and run 13 repeated every figure
 of run 12. Other thread counts were not tried.
 
@@ -786,7 +787,9 @@ Synthesis to GDS                                   7 to 16 min                  
 Detailed routing, the router's command alone       18 s                            18
 ECO repair and incremental detailed route          1.8 s and 3.7 s                 17
 ``make signoff`` in a fresh clone, all steps       25 min 44 s                     13
-Sign-off DRC with the kit's extra rules, one core  3,270 s and 3,290 s             13 and 18
+``make signoff``, three releases                   80 min                          23
+Release sign-off of ``jtp_eco2``                   40 min                          23
+Sign-off DRC with the kit's extra rules, one core  3,270 s, 3,290 s and 3,802 s    13, 18 and 23
 =================================================  ==============================  ============
 
 No run recorded the time of each stage.

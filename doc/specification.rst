@@ -1060,6 +1060,9 @@ RTL       The RTL frozen at commit 1905de9, signed off in runs 12 and 13.
 1.1       Release 1.1: the slot gain register GAIN at 0x018, made as a functional ECO on the routed
           layout of release 1.0, built from commit 357e969 and signed off in run 21
           (``runs/15_release_1_1.rst``). The capacitance correlation stays open.
+1.2       Release 1.2: 49 groups of spare cells ("Spare cells") added by ECO on the routed layout of
+          release 1.1 for later metal-only fixes, with the same function, built from commit 50566ce and
+          signed off in run 23 (``runs/16_release_1_2.rst``). The capacitance correlation stays open.
 ========  ============================================================================================
 
 

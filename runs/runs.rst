@@ -35,6 +35,8 @@ Run  Netlist          Reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow   
 19   48,908 / 7,722   GDS           +1.449     0          +0.071     0 / 63           0      2,266,407 (56%)       14_release
 20   49,284 / 7,744   GDS (ECO)     +1.404     0          +0.073     -                0      2,268,290 (56%)       15_release_1_1
 21   49,284 / 7,744   GDS (ECO)     +1.449     0          +0.070     -                0      2,268,290 (56%)       15_release_1_1
+22   49,284 / 7,744   GDS (ECO)     +1.448     0          +0.070     -                0      2,283,760 (56%)       16_release_1_2
+23   49,284 / 7,744   GDS (ECO)     +1.448     0          +0.070     -                0      2,283,760 (56%)       16_release_1_2
 ===  ===============  ============  =========  =========  =========  ===============  =====  ====================  ==========================
 
 Runs 1 to 3 started from one placement. Run 1's log was overwritten by a
@@ -61,6 +63,11 @@ Runs 20 and 21 are release 1.1, a functional ECO on the routed layout of run 19,
 the patched RTL's synthesis. Run 20 built it in the working tree, and its slacks are those of the routed
 ECO stage. Run 21 rebuilt releases 1.0 and 1.1 from a clean clone, with slacks from the sign-off of
 ``jtp_eco1``. Global routing was incremental, so the overflow column does not apply.
+
+Runs 22 and 23 are release 1.2, the spare cells added on the routed layout of run 21. Their netlist is
+release 1.1's, and the area column counts the spares. Run 22 built it in the working tree, and its slacks
+are from the sign-off of ``jtp_eco2`` on that build. Run 23 rebuilt the three releases from a clean
+clone, with slacks from the sign-off of ``jtp_eco2``.
 
 Run 10 is run 9's flow on the RTL as it stood after the sign-off of run 9
 (``rtl/jtp_solve.v`` and ``rtl/jtp_spreader.v`` had changed). Its only
@@ -97,4 +104,5 @@ Run  Insertion delay (ns)   Skew (ns)     SRAM clock pins (ns)
 16   1.750 to 2.186         0.436         1.750 to 1.773
 18   1.764 to 2.189         0.425         1.764 to 1.779
 20   1.766 to 2.189         0.424         1.766 to 1.780
+22   1.766 to 2.190         0.424         1.766 to 1.781
 ===  =====================  ============  ====================
