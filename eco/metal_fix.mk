@@ -6,7 +6,7 @@ METAL_FIX_DIR ?= build/metal_fix
 METAL_FIX_FINAL_DIR = $(METAL_FIX_DIR)/final
 # The timing set-up writes its mended SRAM views here, so that a fix writes nothing outside its own folder.
 METAL_FIX_LIBERTY_DIR = $(METAL_FIX_DIR)/liberty
-METAL_FIX_INPUTS = flow/metal_fix.tcl flow/metal_fix_edit.tcl $(STAGE_FILES) $(METAL_FIX_START) $(METAL_FIX_EDIT)
+METAL_FIX_INPUTS = flow/metal_fix.tcl flow/metal_fix_edit.tcl scripts/rerouted_nets.py $(STAGE_FILES) $(METAL_FIX_START) $(METAL_FIX_EDIT)
 METAL_FIX_OUTPUTS = $(addprefix $(METAL_FIX_DIR)/,jtp_eco.odb jtp_eco.def)
 METAL_FIX_FINAL_INPUTS = flow/final.tcl $(STAGE_FILES) $(METAL_FIX_DIR)/jtp_eco.odb
 METAL_FIX_FINAL_OUTPUTS = $(addprefix $(METAL_FIX_FINAL_DIR)/,jtp.odb jtp.def jtp.v jtp_power.v jtp.sdc jtp.spef \

@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
 }
 puts "metal_fix: [dict size $start_cells] cells recorded from $start_db"
 
+# Write the start's routing, against which the router's take-up is measured
+write_def $fix_dir/start.def
+
 # Open the routing and make the edits
 # The fill stays where it is, so the edits may only move pins between nets.
 global_route -start_incremental
@@ -123,13 +126,60 @@ close $channel
 write_db $fix_dir/${design}_eco.odb
 write_def $fix_dir/${design}_eco.def
 
-# Time the touched nets on extracted wires
-extract_corners $fix_dir/parasitics/fixed
-dict for {name value} $fix_touched {
-    set figures [fix_slacks [$block findNet $name]]
-    puts "metal_fix: $name: [fix_format_slacks $figures]"
+# List every signal pin of the spares used, with its net
+set channel [open $reports/spares_used.txt w]
+puts $channel "# spare pin net, for every signal pin of every spare that the fix uses"
+foreach name $fix_spares {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+        set net [$iterm getNet]
+        puts $channel "$name [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]"
+    }
 }
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+close $channel
+
+# List the nets that the router took up beyond the touched ones
+exec python3 scripts/rerouted_nets.py $fix_dir/start.def $fix_dir/${design}_eco.def --report $reports/rerouted.txt >@stdout
+set channel [open $reports/rerouted.txt]
+set taken_up {}
+set touched_names [lmap name [dict keys $fix_touched] { string map {\\ ""} $name }]
+foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name kind
+    if {$name ne "" && [string map {\\ ""} $name] ni $touched_names} { lappend taken_up "$name $kind" }
+}
+close $channel
+set channel [open $reports/taken_up.txt w]
+puts $channel [join $taken_up \n]
+close $channel
+puts "metal_fix: [llength $taken_up] nets taken up by the router beyond the [dict size $fix_touched] touched ones"
+foreach item $taken_up { puts "metal_fix: taken up: $item" }
+
+# Time the touched nets on extracted wires, in the functional mode and in shift
+# The session can move to shift only once, because the first other mode takes the place of the functional one.
+extract_corners $fix_dir/parasitics/fixed
+set negative {}
+foreach mode {func shift} {
+    if {$mode eq "shift"} {
+        set_mode shift
+        read_constraints $shift_sdc
+    }
+    dict for {name value} $fix_touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set figures [fix_slacks $net]
+        puts "metal_fix: $mode $name: [fix_format_slacks $figures]"
+        dict for {check corners} $figures {
+            dict for {corner slack} $corners {
+                if {$slack ne "" && $slack < 0.0} { lappend negative "$mode $check $corner $name $slack" }
+            }
+        }
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
 report_wire_length -summary
+if {[llength $negative]} {
+    puts [join $negative \n]
+    error "metal_fix: [llength $negative] negative slacks on touched nets"
+}
 puts [format "metal_fix: done in %.0f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
