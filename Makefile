@@ -193,21 +193,26 @@ ci:
 	$(SIGNOFF) validate signoff/jtp_eco2.toml
 	$(SIGNOFF) validate signoff/jtp_metal_fix_trial.toml
 	$(SIGNOFF) run signoff/jtp_eco2.toml --only lock,design -j 4 --out build/signoff_ci_eco2
+	$(MAKE) eco3-sources
+	$(SIGNOFF) validate signoff/jtp_eco3.toml
+	$(SIGNOFF) run signoff/jtp_eco3.toml --only lock,design,bench -j 4 --out build/signoff_ci_eco3
 
 # Whole sign-off from the sources
 # Build every view of the three releases, start the three sign-off runs side by side in the background, run the
 # project's own checks on each layout meanwhile, then wait for the sign-off runs and take the equivalence and
 # correlation steps that read their results. Every step runs even if another fails. Keep the sign-off command off
 # the lines that hold $(MAKE), since make -n runs those lines.
-SIGNOFF_STEPS := views eco1_views eco2_views metal_fix_trial own_checks eco1_checks eco2_checks signoff eco1_signoff \
-	eco2_signoff metal_fix_signoff correlation eco1_equivalence eco1_correlation eco2_equivalence eco2_correlation
-SIGNOFF_RUNS := signoff:jtp eco1_signoff:jtp_eco1 eco2_signoff:jtp_eco2
+SIGNOFF_STEPS := views eco1_views eco2_views eco3_views metal_fix_trial own_checks eco1_checks eco2_checks eco3_checks \
+	signoff eco1_signoff eco2_signoff eco3_signoff metal_fix_signoff correlation eco1_equivalence eco1_correlation \
+	eco2_equivalence eco2_correlation eco3_equivalence eco3_correlation
+SIGNOFF_RUNS := signoff:jtp eco1_signoff:jtp_eco1 eco2_signoff:jtp_eco2 eco3_signoff:jtp_eco3
 
-signoff: gds eco1 eco2
+signoff: gds eco1 eco2 eco3
 	rm -f $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
 	$(MAKE) --no-print-directory views; echo $$? > $(FINAL_DIR)/views.status
 	$(MAKE) --no-print-directory eco1-views; echo $$? > $(FINAL_DIR)/eco1_views.status
 	$(MAKE) --no-print-directory eco2-views; echo $$? > $(FINAL_DIR)/eco2_views.status
+	$(MAKE) --no-print-directory eco3-views; echo $$? > $(FINAL_DIR)/eco3_views.status
 	$(MAKE) --no-print-directory metal-fix-trial; echo $$? > $(FINAL_DIR)/metal_fix_trial.status
 	for run in $(SIGNOFF_RUNS); do \
 		step=$${run%%:*}; name=$${run#*:}; \
@@ -217,6 +222,7 @@ signoff: gds eco1 eco2
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(FINAL_DIR)/own_checks.status
 	$(MAKE) --no-print-directory eco1-checks; echo $$? > $(FINAL_DIR)/eco1_checks.status
 	$(MAKE) --no-print-directory eco2-checks; echo $$? > $(FINAL_DIR)/eco2_checks.status
+	$(MAKE) --no-print-directory eco3-checks; echo $$? > $(FINAL_DIR)/eco3_checks.status
 	@for run in $(SIGNOFF_RUNS); do \
 		step=$${run%%:*}; \
 		while [ ! -s $(FINAL_DIR)/$$step.status ]; do sleep 20; done; \
@@ -229,8 +235,10 @@ signoff: gds eco1 eco2
 	$(MAKE) --no-print-directory eco1-correlation; echo $$? > $(FINAL_DIR)/eco1_correlation.status
 	$(MAKE) --no-print-directory eco2-equivalence; echo $$? > $(FINAL_DIR)/eco2_equivalence.status
 	$(MAKE) --no-print-directory eco2-correlation; echo $$? > $(FINAL_DIR)/eco2_correlation.status
+	$(MAKE) --no-print-directory eco3-equivalence; echo $$? > $(FINAL_DIR)/eco3_equivalence.status
+	$(MAKE) --no-print-directory eco3-correlation; echo $$? > $(FINAL_DIR)/eco3_correlation.status
 	@for step in $(SIGNOFF_STEPS); do echo "$$step exit $$(cat $(FINAL_DIR)/$$step.status)"; done
-	@test "$$(cat $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS))) | tr -d '\n')" = 0000000000000000
+	@test "$$(cat $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS))) | tr -d '\n')" = 000000000000000000000
 
 FORCE:
 
@@ -631,3 +639,47 @@ eco2-digest-bad: scripts/base_digest.py tests/cases/base_digest_bad/move_fill.py
 	! python3 scripts/base_digest.py $(ECO2_CHECKS_DIR)/digest_bad/jtp.def --expect $(ECO2_DIGEST) \
 		| tee $(ECO2_CHECKS_DIR)/digest_bad/check.log
 	grep -q '^base_digest: FAIL: the layout differs from the released one' $(ECO2_CHECKS_DIR)/digest_bad/check.log
+
+# Release 1.3: STATUS.LOST and INFO.REVISION, made from spare cells in the metal and via layers alone
+include eco/eco3.mk
+include tools/eco3.mk
+
+ECO3_FINAL_DIR ?= $(ECO3_DIR)/final
+ECO3_CHECKS_DIR ?= $(ECO3_DIR)/checks
+
+.PHONY: eco3 eco3-views eco3-views-commit eco3-picture
+
+# Make the fix on release 1.2's routed database with the metal-only fix stage
+# The stage's own rules keep release 1.2 out of its prerequisites, so build release 1.2 first.
+eco3: eco2
+	$(MAKE) --no-print-directory metal-fix METAL_FIX_START=$(ECO2_FINAL_DIR)/jtp.odb METAL_FIX_EDIT=eco/eco3_fix.tcl \
+		METAL_FIX_DIR=$(ECO3_DIR)
+
+# Hand-off views of release 1.3, each corner in a run of its own
+ECO3_VIEWS_DIR ?= $(ECO3_FINAL_DIR)/views
+ECO3_COMMITTED_VIEWS_DIR ?= views/release_1.3
+
+eco3-views: eco3
+	rm -rf $(ECO3_VIEWS_DIR)
+	mkdir -p $(ECO3_VIEWS_DIR)/work
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner FINAL_DIR=$(ECO3_FINAL_DIR) VIEWS_DIR=$(ECO3_VIEWS_DIR) LIBERTY_DIR=$(ECO3_DIR)/liberty \
+			$(PNR) $(PNR_FLAGS) -exit flow/views.tcl 2>&1 | tee $(ECO3_VIEWS_DIR)/work/$$corner.log || exit 1; \
+	done
+	cd $(ECO3_VIEWS_DIR) && for file in $(COMMITTED_VIEWS) jtp.gds jtp.v jtp_power.v jtp.spef jtp_func.sdc jtp_shift.sdc README.txt; do \
+		test -s $$file || { echo "views: FAIL: $(ECO3_VIEWS_DIR)/$$file is missing"; exit 1; }; \
+	done
+
+eco3-views-commit: eco3-views
+	mkdir -p $(ECO3_COMMITTED_VIEWS_DIR)
+	cp $(addprefix $(ECO3_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(ECO3_COMMITTED_VIEWS_DIR)/
+
+include eco/eco3_checks.mk
+
+# Picture of the release 1.3 layout with the spares that the fix uses marked, cut to eight colours
+doc/eco3_layout.png: scripts/eco1_picture.py $(ECO3_FINAL_DIR)/jtp.gds $(ECO3_FINAL_DIR)/jtp.def $(ECO3_DIR)/reports/spares_used.txt
+	$(GDS_PYTHON) scripts/eco1_picture.py --gds $(ECO3_FINAL_DIR)/jtp.gds --def $(ECO3_FINAL_DIR)/jtp.def --out $@ \
+		--mark-um 16 $$(grep -v '^#' $(ECO3_DIR)/reports/spares_used.txt | cut -d' ' -f1 | sort -u)
+	$(IMAGEMAGICK) $@ -colors 8 $@
+
+eco3-picture: doc/eco3_layout.png
