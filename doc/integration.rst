@@ -476,6 +476,7 @@ Release     Committed LEF and Liberty               Rebuilt with
 1.0         ``views/``                              ``make views`` (``build/final/views/``)
 1.1         ``views/release_1.1/``                  ``make eco1-views`` (``build/eco1/final/views/``)
 1.2         ``views/release_1.2/``                  ``make eco2-views`` (``build/eco2/final/views/``)
+1.3         ``views/release_1.3/``                  ``make eco3-views`` (``build/eco3/final/views/``)
 ==========  ======================================  ==============================================
 
 The abstracts of both releases are the same file. In the timing views of run 20, 16 of the 767 arcs of
@@ -514,6 +515,23 @@ rules, so that the base layers of release 1.2 stay as they are:
 - Add no cell, and leave the fill as it is, because the base layers include it.
 
 *Layout flow*, "Metal-only fix", gives the stage that makes such a fix and the trial that was run with it.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the sticky bit STATUS.LOST, which is set when a slot becomes ready before software has
+read the GAIN of the slot before it, and the field INFO.REVISION, which reads 1 (*jtp interface*, "LOST
+and REVISION"). Releases 1.0 to 1.2 read 0 at both, so software must read INFO and rely on LOST only
+when REVISION is 1 or more. Software that reads GAIN after every slot, as the interface asks, needs no
+other change.
+
+The fix is made from the spare cells of release 1.2 in the metal and via layers alone (*jtp
+joint-transmission precoder: specification*, "Release 1.3 fix"), so every cell and filler of release 1.2
+stays at its place. Ports, pins, the outline and the floorplan are unchanged. The timing views can change
+only where the router takes up and routes nets again, as in any metal fix. The clock tree of release 1.2 is kept, and the two new
+flops take their clock from a leaf of the ungated clk tree. Each of them joins a different scan chain,
+so two chains hold 969 flops and six hold 968. Shift the chains with the lengths of the release's
+netlist. The views of release 1.3 will be committed under ``views/release_1.3/`` with the release.
 
 Known limits
 ------------

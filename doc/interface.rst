@@ -195,7 +195,7 @@ writes, and bits not listed read 0. LANES is 2 in this design.
    * - 0x000
      - INFO
      - RO
-     - [3:0] LANES, [31:16] 0x4A54
+     - [3:0] LANES, [11:8] REVISION (release 1.3), [31:16] 0x4A54
    * - 0x004
      - CONTROL
      - RW
@@ -299,6 +299,11 @@ are ignored.
      - SLOT_NUMBER
      - RO
      - number of the last processed slot
+   * - 24
+     - LOST
+     - sticky
+     - a slot becomes ready while the GAIN of the slot before it is unread
+       (release 1.3)
 
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. DROP_MASK,
 SLOT_NUMBER, SLOT_CYCLES and GAIN change in the cycle a slot becomes ready.
@@ -375,6 +380,59 @@ STATUS.SLOT_NUMBER, and pair the GAIN of a slot with its UNDERRUN and DISCARD
 bits. After rst_n, GAIN reads 0 until a slot is ready. A slot 0 with every
 user dropped also reads 0, so tell the two apart by SLOT_CYCLES, which is
 non-zero once a slot has been processed.
+
+LOST and REVISION
+-----------------
+
+Release 1.3 adds the sticky bit LOST at STATUS[24] and the field REVISION at
+INFO[11:8]. LOST is an overrun flag for GAIN. It tells you that a slot became
+ready and replaced a GAIN that you never read. Without it, a missed reading
+shows only as a gap in the slot numbers that you committed.
+
+LOST is set in the cycle a slot becomes ready when the GAIN of the slot before
+it has not been read. A read of GAIN counts for the slot whose GAIN it
+returns. A discarded slot has become ready before it is discarded, so it
+replaces GAIN and can set LOST like a slot that goes on air, and its own GAIN
+must be read as well. After rst_n no GAIN is unread, and the first slot after
+the reset never sets LOST.
+
+REVISION reads 1 in release 1.3, and a later metal fix will count it up.
+Earlier releases read 0 at both new fields, because bits that a release does
+not list read 0 and ignore writes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - Release
+     - GAIN (0x018)
+     - STATUS[24]
+     - INFO[11:8]
+   * - 1.0
+     - unmapped, reads 0
+     - 0
+     - 0
+   * - 1.1, 1.2
+     - the last processed slot
+     - 0
+     - 0
+   * - 1.3
+     - the last processed slot
+     - LOST
+     - 1
+
+For each slot, you proceed as follows:
+
+1. Poll STATUS.SLOT_NUMBER until it changes.
+2. Read GAIN before the next slot becomes ready, and check that its
+   SLOT_NUMBER is the one that you polled.
+3. Read STATUS. If LOST is set, at least one GAIN was replaced before it was
+   read. Find the missing slots from the slot numbers, and clear LOST by
+   writing 0x01000000 to STATUS.
+
+Read INFO once after the resets and rely on LOST only when REVISION is 1 or
+more. In releases 1.0 to 1.2 LOST reads 0 even when a reading was missed, so
+there the slot numbers are the only check.
 
 
 Normal operation
@@ -517,7 +575,10 @@ Requests that meet
      - The slot finishes its intake and is processed normally. No further
        intake starts.
    * - W1C write to STATUS in the cycle an event sets the same bit
-     - The bit stays set.
+     - The bit stays set. This holds for LOST as well.
+   * - GAIN read in the cycle a slot becomes ready
+     - The read returns the GAIN of the slot before, and counts for that slot,
+       which therefore does not set LOST. The new slot's GAIN is unread.
    * - STROBE_COUNT write in the cycle of a slot strobe
      - The strobe carries its old number N and acts on the slot on air and on
        the slot with number N as usual. STROBE_COUNT takes the written value,
@@ -572,7 +633,8 @@ act directly.
      - Outcome
    * - rst_n alone
      - Every bank is freed and every slot dropped. STROBE_COUNT, CONTROL,
-       the staging and pending sets, STATUS, SLOT_CYCLES and GAIN become 0.
+       the staging and pending sets, STATUS, SLOT_CYCLES and GAIN become 0,
+       and no GAIN counts as unread.
        est_ready, sym_ready, chip_valid and chip_slot_ready are low and
        chip_data is 0. Strobes and stream words are ignored. A register
        request is not acknowledged, waits, and is performed after the reset
@@ -581,10 +643,15 @@ act directly.
        register-port front end keeps its state.
    * - reg_rst_n alone
      - reg_ack and reg_rdata are 0 and requests are ignored. The core, its
-       registers, streams and slots go on unaffected. An access that the core
-       had already taken may or may not take effect (order free).
+       registers, streams and slots go on unaffected, and LOST and the unread
+       state of GAIN are kept. An access that the core had already taken may
+       or may not take effect (order free).
    * - Both resets
      - Both of the above.
+   * - reg_rst_n during a GAIN read
+     - A read that the core has performed counts, even when the reset cuts off
+       its acknowledge and the data never reach you. After the reset, compare
+       GAIN.SLOT_NUMBER with the last slot that you recorded.
    * - Request in the first cycle after rst_n ends
      - Performed normally. A request that waited through the reset is
        performed first.

@@ -295,7 +295,9 @@ keeps its scale when g is large. With every user dropped, E is 0, G and eg
 are 0 and every chip of the slot is 0.
 
 From release 1.1, G, eg and the number of the last processed slot can be read
-in the register GAIN (*jtp interface*, "GAIN").
+in the register GAIN (*jtp interface*, "GAIN"). From release 1.3, STATUS.LOST
+shows that a slot replaced a GAIN that was never read (*jtp interface*, "LOST
+and REVISION").
 
 Range of eg
 -----------
@@ -887,8 +889,8 @@ sg13g2_tielo                      5       ties, at most 8 inputs each
 
 That is 17 logic cells with 36 inputs and 5 tie cells a group. Every input is tied low and every output
 is left open, so a spare flop is held in reset with its clock and scan enable low. Spare flops take no
-clock and stay out of the scan chains, which keep 968 flops each. Spare cells are dont_touch, so
-timing repair never uses, resizes or removes them. A cell is named ``spare_gNN_ROLE_N`` (for example
+clock and stay out of the scan chains, which keep 968 flops each in release 1.2. Spare cells are
+dont_touch, so timing repair never uses, resizes or removes them. A cell is named ``spare_gNN_ROLE_N`` (for example
 ``spare_g07_flop_1`` or ``spare_g30_tie_4``) and its tie nets ``spare_gNN_low_N``, where ``gNN`` is
 the group.
 
@@ -908,6 +910,30 @@ the latch. The flop's clock comes from a leaf behind the clock gate of the regis
 the group's clock buffer driven from a tree node. The chains are stitched again with metal alone so
 that the eight lengths still differ by at most one. The fix lifts dont_touch on the spares it uses,
 connects them, sets dont_touch again, and leaves the fill as it is.
+
+Release 1.3 fix
+---------------
+
+Release 1.3 adds STATUS.LOST and INFO.REVISION to release 1.2 in the metal and via layers alone. The
+logic is two register bits in ``jtp_regs`` on clk, both cleared by the core reset::
+
+    gain_read   = access & ~captured_write & (captured_word == WORD_GAIN)
+    gain_unread <= proc_finished | (gain_unread & ~gain_read)
+    lost        <= (proc_finished & gain_unread & ~gain_read) | (lost & ~(write_status & captured_wdata[24]))
+
+``proc_finished`` is high in the cycle in which a slot becomes ready and ``jtp_control`` records its
+results. It is the enable of the sequencer's result clock gate (``u_result_gate``), and the fix takes it
+from that net. In the read multiplexer STATUS[24] takes ``lost`` and INFO[11:8] the constant 1. The read
+data register is unchanged and loads the read value on a read access, and 0 on a write access and when
+the acknowledge falls.
+
+The cells come from the group beside the register block (g30), the group beside the sequencer (g31) and
+the next nearest group (g33). The two bits are spare flops on clk with the core reset. Both can change
+in any cycle, so they take their clock from a leaf of the ungated tree, as the other sticky bits do.
+Their reset and scan enable come through the tap buffers of their group. Each flop is stitched into the
+clk part of a different chain, so two chains hold 969 flops and six hold 968. Hold is fixed with the
+groups' delay cells alone. No cell is added, removed, moved, resized or turned, and the fill is left
+as it is, so every cell and filler of release 1.2 keeps its place.
 
 Placement results
 -----------------
@@ -1063,6 +1089,9 @@ RTL       The RTL frozen at commit 1905de9, signed off in runs 12 and 13.
 1.2       Release 1.2: 49 groups of spare cells ("Spare cells") added by ECO on the routed layout of
           release 1.1 for later metal-only fixes, with the same function, built from commit 50566ce and
           signed off in run 23 (``runs/16_release_1_2.rst``). The capacitance correlation stays open.
+1.3       Release 1.3: the overrun flag STATUS.LOST for GAIN and INFO.REVISION, which reads 1, made
+          from the spare cells of release 1.2 in the metal and via layers alone ("Release 1.3 fix").
+          The base layers of release 1.2 are unchanged.
 ========  ============================================================================================
 
 
