@@ -643,6 +643,7 @@ eco2-digest-bad: scripts/base_digest.py tests/cases/base_digest_bad/move_fill.py
 # Release 1.3: STATUS.LOST and INFO.REVISION, made from spare cells in the metal and via layers alone
 include eco/eco3.mk
 include tools/eco3.mk
+include eco/eco3_tb_bad.mk
 
 ECO3_FINAL_DIR ?= $(ECO3_DIR)/final
 ECO3_CHECKS_DIR ?= $(ECO3_DIR)/checks

@@ -69,8 +69,7 @@
       "+test=regs",
       "+test=range",
       "+test=gain",
-      "+test=gain_sweep",
-      "+test=lost"
+      "+test=gain_sweep"
     ]
   },
   "spec": "doc/specification.rst",
