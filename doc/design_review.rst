@@ -483,9 +483,9 @@ in the plan before the change was specified.
      - high
      - A used spare flop takes the clock, reset and chain segment of the domain it joins (reg_clk ahead of
        the lockup latch, clk behind it).
-     - The rule in the specification ("Spare cells") and the integration notes. *Open*: the trial used a
-       spare buffer, so no spare flop has been connected yet. The first metal-only fix that uses one
-       exercises the rule.
+     - The rule in the specification ("Spare cells") and the integration notes. Release 1.3 (run 24)
+       connects two spare flops to clk, the core reset and the clk part of chains 2 and 3, behind their
+       lockup latches, and the sign-off crossings and shift slack of ``jtp_eco3`` pass.
    * - 7.5
      - A 1-bit enable that resets to 1 uses both inverters, the mux, the decode gates and the buffer for a
        reset tap, and a scan enable tap is then a ninth load on a full buffer, which fails the fanout check.
@@ -557,7 +557,7 @@ file. Its cases were checked against the ECO stage and its layout before release
      - The fix rules take a leaf with room behind the right clock gate first, and the group's clock buffer
        from a node with room second, with hold checked at the fast corner. The stage reports, for each group,
        the nearest clk and reg_clk leaf with room (``reports/clock_taps.txt``).
-     - ``reports/clock_taps.txt`` of run 22: a clk leaf with room within 18 um of half the groups and 287 um of the worst, a reg_clk leaf 83 um from g33. *Open*: no fix with a spare flop has been run.
+     - ``reports/clock_taps.txt`` of run 22: a clk leaf with room within 18 um of half the groups and 287 um of the worst, a reg_clk leaf 83 um from g33. Release 1.3 (run 24) hangs both flops of g30 on the ungated leaf ``clknet_leaf_15_clk``, 10 um away, which then drives 6 loads.
    * - 8.6
      - The group mix is thin: a flop that drives an SRAM input takes the group's only delay cell, and a bit
        that resets to 1 takes both inverters. The review proposed an sg13g2_sdfrbp_1 and a second delay cell.
@@ -585,8 +585,9 @@ file. Its cases were checked against the ECO stage and its layout before release
      - A spare is free while every input sits on its group's tie nets and no output is loaded, which the fix
        stage checks before it hands one out. The spare rules of the floorplan check hold every spare free, so
        they must learn the used spares before they run on a layout after a fix.
-     - The metal-only trial (the used buffer is no longer free). *Open*: the floorplan check's spare rules
-       take no list of used spares yet.
+     - The metal-only trial (the used buffer is no longer free). From release 1.3 the floorplan check reads
+       the fix's list of used spares (``--spare-used``) in ``make eco3-checks``, and rejects a used spare
+       missing from the list and a listed spare still on its tie (run 24).
    * - 8.10
      - The 200 um reach is a straight line, which is up to 283 um of wire, and one spare gate at the end of
        such a wire costs about 1.15 ns of the 1.4 ns of setup margin.
@@ -594,3 +595,160 @@ file. Its cases were checked against the ECO stage and its layout before release
      - The stage also reports the worst distance along the axes, and the specification states the delay
        that such a wire adds.
      - Run 22: 195.4 um in a straight line and 276.2 um along the axes.
+
+Release 1.3, first review
+-------------------------
+
+The first review of the lost-gain bit read the plan of the change against the register block's RTL and
+release 1.1's fix stage. Its fixes were made in the plan before the change was specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9.1
+     - One group cannot hold the function. With release 1.1's named decode nets the smallest mapping takes
+       17 cells and the STATUS-write decode 3 or 4 more, while a group holds one mux, one a21oi and one
+       o21ai, and three new loads on ``captured_word[2]`` would take it to 9 against the fanout limit of 8.
+     - high
+     - About 20 gates from the group beside the register block and its two nearest, cross-group paths
+       budgeted before the mapping is fixed, and the new address loads through one shared term.
+     - Run 24: 20 logic gates, 2 flops, 2 taps and 2 delay cells from g30, g31 and g33, one shared term
+       (xor2) on address bits 1 and 2, which then drive 8 and 7 loads. The worst setup slack of a touched
+       net is +2.341 ns at the slow corner (the read data bit 8 term). Sign-off slack and electrical of
+       ``jtp_eco3``.
+   * - 9.2
+     - The RTL patch cannot stay inside ``jtp_regs``, which sees no ready cycle: for a slot with no drop or
+       saturation no input is high in that cycle, and busy falls a cycle late.
+     - medium
+     - ``jtp_control`` brings ``proc_finished`` out and ``jtp.v`` connects it. The fix takes the net from
+       the enable of the result clock gate.
+     - Sign-off equiv of ``jtp_eco3`` and ``make eco3-equivalence`` against the release 1.3 RTL (run 24:
+       equivalent). The ready-cycle read of the testbench.
+   * - 9.3
+     - Unqualified read terms corrupt the read data register, which also loads 0 on writes and when the
+       acknowledge falls, so a STATUS write of 0x01000000 would acknowledge with bit 24 set.
+     - medium
+     - Both terms are qualified by the read access: bit 24 selects LOST on a STATUS read, bit 8 selects the
+       read access on an INFO access, and each keeps its old term otherwise.
+     - Sign-off equiv of ``jtp_eco3``. The testbench checks that every write acknowledges with zero data and
+       that the next read shows no stray bit 24 or 8.
+   * - 9.4
+     - A GAIN read cut off by a register-port reset would be booked as read, so a later slot sets no LOST
+       although software never saw the value.
+     - medium
+     - The interface states that a read the core performed counts, and that software reads GAIN again after
+       the reset and compares its slot number.
+     - The testbench case of a register-port reset during a GAIN read (``+test=gain_sweep``).
+   * - 9.5
+     - Two flops make four new chain links, and a spare flop on an ungated leaf feeding a flop behind a
+       gate can miss shift hold by the fast-corner skew.
+     - low
+     - The four links were timed before the places were chosen: at the fast corner the ungated leaves
+       arrive about 0.45 ns after the clock edge and the commit and staging leaves 0.78 to 0.87 ns, so the
+       new link into the spare flop gains margin and the link out of it loses about 0.4 ns. Each flop goes
+       into a link that has a hold buffer, which then serves the link out of the spare together with the
+       group's delay cell.
+     - The stage's shift hold report (run 24: +0.142 and +0.162 ns into the two spares, +0.229 and
+       +0.339 ns out of them, fast corner). Sign-off slack of ``jtp_eco3`` in shift.
+
+The review also noted that lockup latches stand only in chains 2 and 3, so the clk part of a chain is the
+whole chain elsewhere, and that software can already infer a missed reading from a gap in the slot
+numbers, so LOST is an overrun flag that needs no such bookkeeping.
+
+Release 1.3, second review
+--------------------------
+
+The second review read the requirements and the changed interface, specification and integration notes,
+and no other file. Its cases were checked against the fix and its layout before release, and rows 10.5,
+10.6, 10.7, 10.8 and 10.11 changed the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10.1
+     - Nothing showed that the fix can be built from spares: synthesis may have removed or merged the
+       decodes, and rebuilding both address compares would take about 26 gates.
+     - high, refuted
+     - Release 1.1's decode nets survive by name and the fix taps them. The specification lists the
+       spares used by group, and the run record lists every spare with its function and every net touched.
+     - Run 24: 20 logic gates in three groups. ``make eco3-equivalence`` and the sign-off equiv of
+       ``jtp_eco3``.
+   * - 10.2
+     - ``proc_finished`` taken from a clock gate's enable adds wire and a load to a gating check, and the
+       net might hold more than the ready pulse.
+     - medium
+     - The tap is one inverter input in g31. The equivalence proof shows that the net is the ready pulse.
+     - Run 24: the enable net keeps +5.544 ns of setup slack at the slow corner. Sign-off slack of
+       ``jtp_eco3`` (gating checks included).
+   * - 10.3
+     - Clock tree and hold were claimed, not shown, and a flop on an existing leaf adds wire to it.
+     - medium
+     - Both flops hang on ``clknet_leaf_15_clk``, 10 um away, which had 4 loads. The stage times every
+       touched net at both corners in both modes and stops on a negative slack.
+     - The stage's report of run 24 and the clock check of ``make eco3-checks``.
+   * - 10.4
+     - "The fill is left as it is" is ambiguous, and long new wires can break the antenna rules with no
+       diode at hand.
+     - medium
+     - The fill is filler cells, and the block has no metal fill. The stage stops on any antenna
+       violation, and the frozen check keeps the base layers of release 1.2.
+     - Run 24: 0 rule and 0 antenna violations after routing. Sign-off antenna and frozen base_layers of
+       ``jtp_eco3``. *Not run*: a layer-by-layer XOR of the base layers against release 1.2's GDS.
+   * - 10.5
+     - Software that reads whole words without masks sees 258 lanes in INFO and slot 0x105 in STATUS once
+       the new bits are set.
+     - medium
+     - The interface asks you to mask every field, since a later release can give unlisted bits a meaning.
+     - The interface, "Registers". The testbench reads INFO and STATUS with masks.
+   * - 10.6
+     - After a register-port reset cuts off a GAIN read, the host cannot tell whether the core performed
+       it, and a slot that becomes ready before the retry is lost with LOST clear.
+     - medium
+     - Kept as planned: a performed read counts. The interface now tells software to read GAIN again as soon
+       as reg_rst_n ends and to rely on the slot numbers for that slot.
+     - The testbench case of a register-port reset during a GAIN read.
+   * - 10.7
+     - The row for both resets said that LOST is both cleared and kept.
+     - low
+     - The row now reads as rst_n alone, with the port silent until reg_rst_n ends.
+     - The interface, "Resets".
+   * - 10.8
+     - A test program for release 1.2 shifts 968 bits into every chain, so the two longer chains fail.
+     - low
+     - The integration notes name the two chains and say that scan patterns are made again from the
+       release 1.3 netlist.
+     - The scan shift check of ``make eco3-checks`` at 969, 969 and six of 968.
+   * - 10.9
+     - No verification or sign-off was planned for release 1.3.
+     - medium, refuted
+     - The plan has them; the reviewed documents did not name them.
+     - ``signoff/jtp_eco3.toml`` and the release 1.3 section of the verification plan.
+   * - 10.10
+     - REVISION 1 identifies little, since releases 1.0 to 1.2 all read 0.
+     - low
+     - Not adopted: the requirements give REVISION 1 for release 1.3, and GAIN of release 1.0 reads 0.
+     - The testbench reads REVISION 1.
+   * - 10.11
+     - ``access`` and ``write_status`` were not defined, and an access held longer than a cycle could book
+       the new GAIN as read.
+     - low
+     - The specification defines ``access`` as a one-cycle pulse for each request and ``write_status`` as a
+       write access to STATUS.
+     - The testbench's ready-cycle reads at offsets -10 to -5.
+
+The review found these sound: a GAIN read in the ready cycle, a clear in the cycle of a set, discarded and
+late slots (both become ready, so both replace GAIN), rst_n alone, reg_rst_n alone, the bit positions and
+what releases 1.0 to 1.2 read there, the chain lengths, gating and idle power, the clock domains and the
+setup cost of one spare hop.

@@ -528,10 +528,11 @@ other change.
 The fix is made from the spare cells of release 1.2 in the metal and via layers alone (*jtp
 joint-transmission precoder: specification*, "Release 1.3 fix"), so every cell and filler of release 1.2
 stays at its place. Ports, pins, the outline and the floorplan are unchanged. The timing views can change
-only where the router takes up and routes nets again, as in any metal fix. The clock tree of release 1.2 is kept, and the two new
-flops take their clock from a leaf of the ungated clk tree. Each of them joins a different scan chain,
-so two chains hold 969 flops and six hold 968. Shift the chains with the lengths of the release's
-netlist. The views of release 1.3 will be committed under ``views/release_1.3/`` with the release.
+only where the router takes up and routes nets again, as in any metal fix. The clock tree of release
+1.2 is kept, and the two new flops take their clock from a leaf of the ungated clk tree. Each of them
+joins a different scan chain, so chains 2 and 3 hold 969 flops and the other six hold 968. Scan patterns
+of release 1.2 no longer fit, so make them again from the release 1.3 netlist and its chain order. The
+views of release 1.3 are committed under ``views/release_1.3/``.
 
 Known limits
 ------------

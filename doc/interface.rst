@@ -182,7 +182,9 @@ Registers
 
 The whole of reg_addr[15:2] is decoded, so there are no aliases. Unmapped
 addresses read 0 and ignore writes. Read-only registers and bits ignore
-writes, and bits not listed read 0. LANES is 2 in this design.
+writes, and bits not listed read 0. A later release can give such bits a
+meaning (release 1.3 added STATUS[24] and INFO[11:8]), so mask every field that
+you read. LANES is 2 in this design.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +448,8 @@ After both resets, you bring the block into service as follows:
 1. Write the staging set (USERS, SLOT_NUMBER, TX_AMPLITUDE, THRESHOLD and the
    codes) and write COMMIT.
 2. Write STROBE_COUNT with the number that the next slot strobe carries.
-3. Clear STATUS by writing 0x9F to it.
+3. Clear STATUS by writing 0x9F to it, or 0x0100009F from release 1.3, which
+   also clears LOST.
 4. Restart both sources at a slot boundary and set CONTROL.ENABLE.
 
 For every further slot, you write the next staging set and commit it after
@@ -647,11 +650,14 @@ act directly.
        state of GAIN are kept. An access that the core had already taken may
        or may not take effect (order free).
    * - Both resets
-     - Both of the above.
+     - As rst_n alone, which clears LOST and the unread state, with the register
+       port silent until reg_rst_n ends.
    * - reg_rst_n during a GAIN read
      - A read that the core has performed counts, even when the reset cuts off
-       its acknowledge and the data never reach you. After the reset, compare
-       GAIN.SLOT_NUMBER with the last slot that you recorded.
+       its acknowledge and the data never reach you. Read GAIN again as soon as
+       reg_rst_n ends and compare its SLOT_NUMBER with the last slot that you
+       recorded. A slot that became ready before that read is then known only
+       from the slot numbers.
    * - Request in the first cycle after rst_n ends
      - Performed normally. A request that waited through the reset is
        performed first.

@@ -921,8 +921,9 @@ logic is two register bits in ``jtp_regs`` on clk, both cleared by the core rese
     gain_unread <= proc_finished | (gain_unread & ~gain_read)
     lost        <= (proc_finished & gain_unread & ~gain_read) | (lost & ~(write_status & captured_wdata[24]))
 
-``proc_finished`` is high in the cycle in which a slot becomes ready and ``jtp_control`` records its
-results. It is the enable of the sequencer's result clock gate (``u_result_gate``), and the fix takes it
+``access`` is high for one cycle per register request, the cycle after the core captures it, and
+``write_status`` is a write access to STATUS (word 2). ``proc_finished`` is high for the one cycle in
+which a slot becomes ready and ``jtp_control`` records its results. It is the enable of the sequencer's result clock gate (``u_result_gate``), and the fix takes it
 from that net. In the read multiplexer STATUS[24] takes ``lost`` and INFO[11:8] the constant 1. The read
 data register is unchanged and loads the read value on a read access, and 0 on a write access and when
 the acknowledge falls.
@@ -932,8 +933,24 @@ the next nearest group (g33). The two bits are spare flops on clk with the core 
 in any cycle, so they take their clock from a leaf of the ungated tree, as the other sticky bits do.
 Their reset and scan enable come through the tap buffers of their group. Each flop is stitched into the
 clk part of a different chain, so two chains hold 969 flops and six hold 968. Hold is fixed with the
-groups' delay cells alone. No cell is added, removed, moved, resized or turned, and the fill is left
-as it is, so every cell and filler of release 1.2 keeps its place.
+groups' delay cells alone. No cell is added, removed, moved, resized or turned, and the filler cells
+are left as they are, so every cell and filler of release 1.2 keeps its place. The block has no metal
+fill, so no fill shape stands in the way of the new wires.
+
+The fix file ``eco/eco3_fix.tcl`` finds every net by query and names each gate's function. Release 1.1's
+decode nets give the read access, the word hit of words 2 and 6 and the GAIN read. One shared term, the
+exclusive OR of address bits 1 and 2, serves both new decodes, since those bits are close to the fanout
+limit of 8. The a21oi and o21ai cells serve as NAND gates with their third input left on its tie.
+
+=================  =====================================================================================
+Group              Spare cells used
+=================  =====================================================================================
+g30 (register)     both flops, both taps, the INFO decode (2 nand2, 2 nor2), the mux of read data bit 8,
+                   one inverter, the delay cell of one chain link
+g31 (sequencer)    the next-state terms of both bits (2 inverters, 2 nand2, 1 nor2, 1 a21oi)
+g33                the STATUS decode and the clear (xor2, 2 nand2, 2 nor2, a21oi, o21ai), the mux of read
+                   data bit 24, the delay cell of the other chain link
+=================  =====================================================================================
 
 Placement results
 -----------------
