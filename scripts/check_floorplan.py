@@ -88,12 +88,14 @@ def read_lef(path, masters):
         size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
         kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
         pins = {}
+        supply = set()
         boxes = []
         for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
             direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
             use = re.search(r"USE\s+(\w+)", pin.group(2))
             pins[pin.group(1)] = direction.group(1) if direction else "INPUT"
             if use and use.group(1) in ("POWER", "GROUND"):
+                supply.add(pin.group(1))
                 continue
             for rect in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2)):
                 boxes.append(tuple(float(value) for value in rect.groups()))
@@ -104,6 +106,7 @@ def read_lef(path, masters):
             "height": float(size.group(2)),
             "class": kind.group(1) if kind else "CORE",
             "pins": pins,
+            "supply": supply,
             "pin_boxes": boxes,
         }
 
@@ -215,6 +218,23 @@ def read_spare_cells(path):
     return marks
 
 
+# Spares that a metal-only fix connected: name, pin and net a line, "-" for an open pin
+def read_spare_used(path):
+    used = collections.defaultdict(dict)
+    repeated = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 3:
+            raise InputError(f"{path}:{number}: cannot read '{line}'")
+        name, pin, net = unescape(words[0]), words[1], words[2]
+        if pin in used[name]:
+            repeated.append(f"{name}/{pin} is listed twice")
+        used[name][pin] = net if net == "-" else unescape(net)
+    return dict(used), repeated
+
+
 # Tcl settings: plain "set name value" lines
 def read_settings(path):
     values = {}
@@ -302,9 +322,12 @@ def main():
     parser.add_argument("--spare-radius", type=float, default=200.0,
                         help="farthest a row point may lie from the centre of its nearest spare group, in um")
     parser.add_argument("--spare-cells", help="spare cells of the layout database with their dont_touch marks")
+    parser.add_argument("--spare-used", help="spares connected by a metal-only fix, one 'NAME PIN NET' line a signal pin")
     args = parser.parse_args()
     if (args.spare_groups is None) != (args.spare_cells is None):
         parser.error("--spare-groups and --spare-cells go together")
+    if args.spare_used and args.spare_groups is None:
+        parser.error("--spare-used needs the spare rules (--spare-groups and --spare-cells)")
     report = Report()
 
     try:
@@ -324,6 +347,10 @@ def main():
         if args.spare_cells:
             print(f"check_floorplan: reading {args.spare_cells}", flush=True)
             spare_marks = read_spare_cells(args.spare_cells)
+        spare_used = None
+        if args.spare_used:
+            print(f"check_floorplan: reading {args.spare_used}", flush=True)
+            spare_used = read_spare_used(args.spare_used)
         for design in (floorplan, placed):
             unknown = {entry["master"] for entry in design["components"].values()} - set(masters)
             if unknown:
@@ -537,21 +564,27 @@ def main():
         report.item(over["VDD"] > 0 and over["VSS"] > 0, f"grid {wrapper}", f"Metal5 straps over the macro: {dict(over)}")
 
     # Chains
+    # A spare flop that the fix used is a core flop from then on, and must be on a chain like any other.
     spare_flops = set()
+    used_flops = set()
     if spare_marks is not None:
         spare_flops = {name for name, entry in placed["components"].items()
                        if name.startswith("spare_") and FLOP.match(entry["master"])}
-    check_chains(report, placed, masters, chain_text, spare_flops)
+    if spare_used is not None:
+        used_flops = spare_flops & set(spare_used[0])
+        spare_flops -= used_flops
+    check_chains(report, placed, masters, chain_text, spare_flops, used_flops)
 
     # Spare cell groups
     if spare_marks is not None:
-        check_spares(report, placed, masters, row_height, args.spare_groups, args.spare_radius, spare_marks)
+        check_spares(report, placed, masters, row_height, args.spare_groups, args.spare_radius, spare_marks,
+                     spare_used, args.spare_used)
 
     print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     return 1 if report.failures else 0
 
 
-def check_chains(report, design, masters, chain_text, spare_flops=frozenset()):
+def check_chains(report, design, masters, chain_text, spare_flops=frozenset(), used_flops=frozenset()):
     components = design["components"]
     # Pin to net, and net to its terms
     pin_net = {}
@@ -701,6 +734,8 @@ def check_chains(report, design, masters, chain_text, spare_flops=frozenset()):
     twice = sorted(name for name, times in listed.items() if times > 1)
     chained_spares = sorted(spare_flops & set(listed))
     spare_text = f", {len(spare_flops)} spare flops left out ({len(chained_spares)} on a chain)" if spare_flops else ""
+    if used_flops:
+        spare_text += f", {len(used_flops)} used spare flops among the {len(flops)}"
     uncovered = missing + twice + plain + chained_spares
     report.item(not uncovered, "chain cover",
                 f"{len(flops)} flops, {len(missing)} on no chain, {len(twice)} on two, {len(plain)} without scan"
@@ -709,9 +744,12 @@ def check_chains(report, design, masters, chain_text, spare_flops=frozenset()):
     report.item(not stray, "latches", f"{len(used_latches)} lockup latches, {len(stray)} other latches")
 
 
-def check_spares(report, design, masters, row_height, wanted_groups, radius, marks):
+def check_spares(report, design, masters, row_height, wanted_groups, radius, marks, used=None, used_path=None):
     components = design["components"]
     spares = {name: entry for name, entry in components.items() if name.startswith("spare_")}
+    # The free rules hold every spare that the fix did not list, and the list rule holds the others.
+    listed, repeated = used if used is not None else ({}, [])
+    free = {name: entry for name, entry in spares.items() if name not in listed}
     pin_net = {}
     for net, terms in design["nets"].items():
         for term in terms:
@@ -767,11 +805,23 @@ def check_spares(report, design, masters, row_height, wanted_groups, radius, mar
     print("INFO  spare cells by master: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
 
     # Every input on a net driven by a tie-low cell
+    # With a fix, the tie cell must be of the spare's own group, and a free tie cell may feed spares alone.
     tie_master = SPARE_GROUP["tie"][0]
+
+    def group_of(name):
+        match = SPARE_NAME.match(name)
+        return match.group(1) if match else None
+
+    def tie_of(net):
+        found = drivers(net)
+        if len(found) == 1 and found[0][1] == SPARE_TIE_PIN and components.get(found[0][0], {}).get("master") == tie_master:
+            return found[0][0]
+        return None
+
     inputs = 0
     tie_nets = set()
     untied = []
-    for name, entry in sorted(spares.items()):
+    for name, entry in sorted(free.items()):
         for pin, direction in masters[entry["master"]]["pins"].items():
             if direction != "INPUT":
                 continue
@@ -780,11 +830,27 @@ def check_spares(report, design, masters, row_height, wanted_groups, radius, mar
             if net is None:
                 untied.append(f"{name}/{pin} is on no net")
                 continue
-            found = drivers(net)
-            if len(found) != 1 or found[0][1] != SPARE_TIE_PIN or components.get(found[0][0], {}).get("master") != tie_master:
+            tie = tie_of(net)
+            if tie is None:
+                found = drivers(net)
                 untied.append(f"{name}/{pin} is on {net}, driven by {' '.join('/'.join(term) for term in found) or 'nothing'}")
                 continue
+            if used is not None and group_of(tie) != group_of(name):
+                untied.append(f"{name}/{pin} is on {net}, tied by {tie} of another group")
+                continue
             tie_nets.add(net)
+    if used is not None:
+        for name, pins in listed.items():
+            for pin, net in pins.items():
+                if net in design["nets"] and tie_of(net) is not None and pin_direction(name, pin) == "INPUT":
+                    tie_nets.add(net)
+        for name in sorted(free):
+            if roles.get(name) != "tie":
+                continue
+            net = pin_net.get((name, SPARE_TIE_PIN))
+            strangers = [term for term in design["nets"].get(net, []) if term != (name, SPARE_TIE_PIN) and term[0] not in spares]
+            if strangers:
+                untied.append(f"{net} of the free {name} feeds {'/'.join(strangers[0])}, which is no spare")
     loads = {net: len(design["nets"][net]) - 1 for net in tie_nets}
     crowded = sorted(net for net, count in loads.items() if count > SPARE_TIE_FANOUT)
     untied.extend(f"{net} has {loads[net]} loads" for net in crowded)
@@ -796,7 +862,7 @@ def check_spares(report, design, masters, row_height, wanted_groups, radius, mar
     # No load on an output of a logic cell
     outputs = 0
     loaded = []
-    for name, entry in sorted(spares.items()):
+    for name, entry in sorted(free.items()):
         if roles.get(name) == "tie":
             continue
         for pin, direction in masters[entry["master"]]["pins"].items():
@@ -810,6 +876,36 @@ def check_spares(report, design, masters, row_height, wanted_groups, radius, mar
     report.item(not loaded, "spare outputs",
                 f"{outputs} outputs of spare logic cells, {len(loaded)} with a load"
                 + (f", such as {loaded[0]}" if loaded else ""))
+
+    # Every used spare connected exactly as listed, each signal pin once
+    # A net that holds the pin alone counts as open, like a pin on no net.
+    if used is not None:
+        wrong = list(repeated)
+        pins_checked = 0
+        for name, pins in sorted(listed.items()):
+            entry = spares.get(name)
+            if entry is None or name not in roles:
+                wrong.append(f"{name} is no spare cell of {design['path']}")
+                continue
+            master = masters[entry["master"]]
+            signal = {pin for pin, direction in master["pins"].items()
+                      if pin not in master["supply"] and direction in ("INPUT", "OUTPUT")}
+            wrong.extend(f"{name}/{pin} is no signal pin of {entry['master']}" for pin in sorted(set(pins) - signal))
+            wrong.extend(f"{name}/{pin} is missing from the list" for pin in sorted(signal - set(pins)))
+            for pin in sorted(signal & set(pins)):
+                pins_checked += 1
+                net = pin_net.get((name, pin))
+                if net is not None and len(design["nets"].get(net, [])) < 2:
+                    net = None
+                if (net or "-") != pins[pin]:
+                    listed_on = "open" if pins[pin] == "-" else f"on {pins[pin]}"
+                    wrong.append(f"{name}/{pin} is {'open' if net is None else 'on ' + net}, listed {listed_on}")
+        by_role = collections.Counter(roles[name] for name in listed if name in roles)
+        report.item(not wrong, "spare used",
+                    f"{len(listed)} spares listed in {used_path} "
+                    f"({', '.join(f'{count} {role}' for role, count in sorted(by_role.items())) or 'none'}), "
+                    f"{pins_checked} pins compared with the layout"
+                    + (f"; {len(wrong)} wrong, such as {wrong[0]}" if wrong else ""))
 
     # Every spare cell dont_touch in the database
     unmarked = []
