@@ -222,7 +222,7 @@ signoff: gds eco1 eco2 eco3
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(FINAL_DIR)/own_checks.status
 	$(MAKE) --no-print-directory eco1-checks; echo $$? > $(FINAL_DIR)/eco1_checks.status
 	$(MAKE) --no-print-directory eco2-checks; echo $$? > $(FINAL_DIR)/eco2_checks.status
-	$(MAKE) --no-print-directory eco3-checks; echo $$? > $(FINAL_DIR)/eco3_checks.status
+	$(MAKE) -k --no-print-directory eco3-checks eco3-checks-bad; echo $$? > $(FINAL_DIR)/eco3_checks.status
 	@for run in $(SIGNOFF_RUNS); do \
 		step=$${run%%:*}; \
 		while [ ! -s $(FINAL_DIR)/$$step.status ]; do sleep 20; done; \

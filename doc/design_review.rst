@@ -557,7 +557,7 @@ file. Its cases were checked against the ECO stage and its layout before release
      - The fix rules take a leaf with room behind the right clock gate first, and the group's clock buffer
        from a node with room second, with hold checked at the fast corner. The stage reports, for each group,
        the nearest clk and reg_clk leaf with room (``reports/clock_taps.txt``).
-     - ``reports/clock_taps.txt`` of run 22: a clk leaf with room within 18 um of half the groups and 287 um of the worst, a reg_clk leaf 83 um from g33. Release 1.3 (run 24) hangs both flops of g30 on the ungated leaf ``clknet_leaf_15_clk``, 10 um away, which then drives 6 loads.
+     - ``reports/clock_taps.txt`` of run 22: a clk leaf with room within 18 um of half the groups and 287 um of the worst, a reg_clk leaf 83 um from g33. Release 1.3 (run 24) hangs both flops of g33 on the ungated leaf ``clknet_leaf_51_clk``, 40 um away, which then drives 4 flops.
    * - 8.6
      - The group mix is thin: a flop that drives an SRAM input takes the group's only delay cell, and a bit
        that resets to 1 takes both inverters. The review proposed an sg13g2_sdfrbp_1 and a second delay cell.
@@ -618,10 +618,9 @@ release 1.1's fix stage. Its fixes were made in the plan before the change was s
      - high
      - About 20 gates from the group beside the register block and its two nearest, cross-group paths
        budgeted before the mapping is fixed, and the new address loads through one shared term.
-     - Run 24: 20 logic gates, 2 flops, 2 taps and 2 delay cells from g30, g31 and g33, one shared term
-       (xor2) on address bits 1 and 2, which then drive 8 and 7 loads. The worst setup slack of a touched
-       net is +2.341 ns at the slow corner (the read data bit 8 term). Sign-off slack and electrical of
-       ``jtp_eco3``.
+     - Run 24: 20 logic gates, 2 flops and 2 taps from g30, g31 and g33, one shared term (xor2) on address
+       bits 1 and 2, which then drive 8 and 7 loads. The worst setup slack of a touched net is +2.327 ns at
+       the slow corner (the read data bit 8 term). Sign-off slack and electrical of ``jtp_eco3``.
    * - 9.2
      - The RTL patch cannot stay inside ``jtp_regs``, which sees no ready cycle: for a slot with no drop or
        saturation no input is high in that cycle, and busy falls a cycle late.
@@ -649,13 +648,15 @@ release 1.1's fix stage. Its fixes were made in the plan before the change was s
      - Two flops make four new chain links, and a spare flop on an ungated leaf feeding a flop behind a
        gate can miss shift hold by the fast-corner skew.
      - low
-     - The four links were timed before the places were chosen: at the fast corner the ungated leaves
-       arrive about 0.45 ns after the clock edge and the commit and staging leaves 0.78 to 0.87 ns, so the
-       new link into the spare flop gains margin and the link out of it loses about 0.4 ns. Each flop goes
-       into a link that has a hold buffer, which then serves the link out of the spare together with the
-       group's delay cell.
-     - The stage's shift hold report (run 24: +0.142 and +0.162 ns into the two spares, +0.229 and
-       +0.339 ns out of them, fast corner). Sign-off slack of ``jtp_eco3`` in shift.
+     - The fix file times the four links before it connects them: it reads the fast-corner clock arrival of
+       the leaf's flops and of both ends of each candidate link, puts the link's hold buffer on the new link
+       whose capture clock comes later, and adds a group's delay cell to the other where its capture clock
+       comes more than 0.1 ns late. A first try on a leaf that drives clock gates had the spares 0.32 to 0.40
+       ns ahead of the chain flops and took two delay cells. On the leaf of flops that release 1.3 uses, the
+       capture clocks come 0.005 to 0.021 ns late out of the spares and 0.019 to 0.023 ns early into them, so
+       the hold buffers serve and no delay cell is taken.
+     - The stage's shift hold report (run 24: +0.151 and +0.169 ns into the two spares, +0.211 and
+       +0.288 ns out of them, fast corner). Sign-off slack of ``jtp_eco3`` in shift.
 
 The review also noted that lockup latches stand only in chains 2 and 3, so the clk part of a chain is the
 whole chain elsewhere, and that software can already infer a missed reading from a gap in the slot
@@ -695,8 +696,10 @@ and no other file. Its cases were checked against the fix and its layout before 
    * - 10.3
      - Clock tree and hold were claimed, not shown, and a flop on an existing leaf adds wire to it.
      - medium
-     - Both flops hang on ``clknet_leaf_15_clk``, 10 um away, which had 4 loads. The stage times every
-       touched net at both corners in both modes and stops on a negative slack.
+     - Both flops hang on ``clknet_leaf_51_clk``, 40 um away, which drove 2 register-block flops. A first
+       try on a leaf of clock gates put them 0.36 ns ahead of every other sink and took the slow-corner skew
+       from 0.434 to 0.796 ns, which the own clock check failed, so the fix now takes a leaf of flops. The
+       stage times every touched net at both corners in both modes and stops on a negative slack.
      - The stage's report of run 24 and the clock check of ``make eco3-checks``.
    * - 10.4
      - "The fill is left as it is" is ambiguous, and long new wires can break the antenna rules with no

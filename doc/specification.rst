@@ -928,28 +928,31 @@ from that net. In the read multiplexer STATUS[24] takes ``lost`` and INFO[11:8] 
 data register is unchanged and loads the read value on a read access, and 0 on a write access and when
 the acknowledge falls.
 
-The cells come from the group beside the register block (g30), the group beside the sequencer (g31) and
-the next nearest group (g33). The two bits are spare flops on clk with the core reset. Both can change
-in any cycle, so they take their clock from a leaf of the ungated tree, as the other sticky bits do.
-Their reset and scan enable come through the tap buffers of their group. Each flop is stitched into the
-clk part of a different chain, so two chains hold 969 flops and six hold 968. Hold is fixed with the
-groups' delay cells alone. No cell is added, removed, moved, resized or turned, and the filler cells
-are left as they are, so every cell and filler of release 1.2 keeps its place. The block has no metal
-fill, so no fill shape stands in the way of the new wires.
+The cells come from the group beside the register block (g30), the group beside the sequencer (g31) and the
+next nearest group (g33), which stands beside the register decode. The two bits are spare flops on clk with
+the core reset. Both can change in any cycle, so they take their clock from a leaf of the ungated tree that
+drives register-block flops alone, as the other sticky bits do. A leaf that drives clock gates arrives about
+0.4 ns ahead of the flops and would widen the skew past its limit. Their reset and scan enable come through
+the tap buffers of their group. Each flop is stitched into the clk part of a different chain, so two chains
+hold 969 flops and six hold 968. Each goes into a link that has a hold buffer, which then serves the link
+whose capture clock comes later, and a group's delay cell joins the other link where its capture clock comes
+more than 0.1 ns after its launch at the fast corner. Hold is fixed with these cells alone. No cell is
+added, removed, moved, resized or turned, and the filler cells are left as they are, so every cell and
+filler of release 1.2 keeps its place. The block has no metal fill, so no fill shape stands in the way of
+the new wires.
 
 The fix file ``eco/eco3_fix.tcl`` finds every net by query and names each gate's function. Release 1.1's
 decode nets give the read access, the word hit of words 2 and 6 and the GAIN read. One shared term, the
 exclusive OR of address bits 1 and 2, serves both new decodes, since those bits are close to the fanout
-limit of 8. The a21oi and o21ai cells serve as NAND gates with their third input left on its tie.
+limit of 8. In g33 the a21oi and o21ai serve as NAND gates with their third input left on its tie.
 
 =================  =====================================================================================
 Group              Spare cells used
 =================  =====================================================================================
-g30 (register)     both flops, both taps, the INFO decode (2 nand2, 2 nor2), the mux of read data bit 8,
-                   one inverter, the delay cell of one chain link
+g30 (register)     the INFO decode (2 nand2, 2 nor2) and the mux of read data bit 8
 g31 (sequencer)    the next-state terms of both bits (2 inverters, 2 nand2, 1 nor2, 1 a21oi)
-g33                the STATUS decode and the clear (xor2, 2 nand2, 2 nor2, a21oi, o21ai), the mux of read
-                   data bit 24, the delay cell of the other chain link
+g33                both flops, both taps, the STATUS decode and the clear (xor2, 2 nand2, 2 nor2, a21oi,
+                   o21ai), the mux of read data bit 24 and the inverter of the next LOST
 =================  =====================================================================================
 
 Placement results

@@ -63,9 +63,9 @@ foreach name {proc_finished access captured_write word_1 word_2 wdata_24 zero_lo
     puts "eco3: $name is [$net getName] ([eco3_loads $net] loads)"
 }
 
-# The two register bits, beside the register block
-set unread_flop spare_g30_flop_0
-set lost_flop spare_g30_flop_1
+# The two register bits, beside the register decode
+set unread_flop spare_g33_flop_0
+set lost_flop spare_g33_flop_1
 set unread [fix_net eco3_gain_unread]
 set lost [fix_net eco3_lost]
 
@@ -120,19 +120,25 @@ eco3_gate spare_g31_nor_0 "set of LOST" [list A $finished_n B $still_unread_n]
 set lost_set [eco3_output spare_g31_nor_0 Y eco3_lost_set]
 eco3_gate spare_g31_aoi_0 "not next LOST" [list A1 $lost A2 $clear_n B1 $lost_set]
 set lost_next_n [eco3_output spare_g31_aoi_0 Y eco3_lost_next_n]
-eco3_gate spare_g30_inv_0 "next LOST" [list A $lost_next_n]
-set lost_next [eco3_output spare_g30_inv_0 Y eco3_lost_next]
+eco3_gate spare_g33_inv_0 "next LOST" [list A $lost_next_n]
+set lost_next [eco3_output spare_g33_inv_0 Y eco3_lost_next]
 
-# Clock from the nearest ungated leaf of the register block with room for both flops
+# Clock from the nearest ungated leaf of register-block flops with room for both flops
+# A leaf that drives clock gates comes up about 0.4 ns ahead of the flops at the slow corner, which would widen the
+# skew past its limit, so the leaf must drive flops alone.
 set flop_place [fix_centre [fix_inst $unread_flop]]
 set leaf ""
 foreach net [$block getNets] {
     if {![regexp {^clknet_leaf_[0-9]+_clk$} [$net getName]] || [eco3_loads $net] > 6} continue
     set register_block 0
+    set flops_only 1
     foreach iterm [$net getITerms] {
-        if {[string match u_regs.* [[$iterm getInst] getName]]} { set register_block 1 }
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} { set flops_only 0 }
+        if {[string match u_regs.* [$inst getName]]} { set register_block 1 }
     }
-    if {!$register_block} continue
+    if {!$register_block || !$flops_only} continue
     set distance [fix_distance $flop_place [fix_centre [[$net getFirstOutput] getInst]]]
     if {$leaf eq "" || $distance < [lindex $leaf 1]} { set leaf [list $net $distance] }
 }
@@ -165,12 +171,12 @@ proc eco3_tree_net {pin place patterns} {
         [eco3_loads [lindex $best 0]] [lindex $best 1]]
     lindex $best 0
 }
-set reset_tree [eco3_tree_net RESET_B [fix_centre [fix_inst spare_g30_tap_0]] {u_regs.* u_control.*}]
-set scan_enable_tree [eco3_tree_net SCE [fix_centre [fix_inst spare_g30_tap_1]] {*}]
-eco3_gate spare_g30_tap_0 "core reset tap" [list A $reset_tree]
-set reset_tap [eco3_output spare_g30_tap_0 X eco3_reset]
-eco3_gate spare_g30_tap_1 "scan enable tap" [list A $scan_enable_tree]
-set scan_enable_tap [eco3_output spare_g30_tap_1 X eco3_scan_enable]
+set reset_tree [eco3_tree_net RESET_B [fix_centre [fix_inst spare_g33_tap_0]] {u_regs.* u_control.*}]
+set scan_enable_tree [eco3_tree_net SCE [fix_centre [fix_inst spare_g33_tap_1]] {*}]
+eco3_gate spare_g33_tap_0 "core reset tap" [list A $reset_tree]
+set reset_tap [eco3_output spare_g33_tap_0 X eco3_reset]
+eco3_gate spare_g33_tap_1 "scan enable tap" [list A $scan_enable_tree]
+set scan_enable_tap [eco3_output spare_g33_tap_1 X eco3_scan_enable]
 
 # Connect the two flops
 foreach {flop d q} [list $unread_flop $unread_next $unread $lost_flop $lost_next $lost] {
@@ -207,9 +213,6 @@ proc eco3_link_delays {flop next} {
 }
 
 # Pick a link of a chain behind its lockup latch, between two register-block flops, that has a delay cell
-# The spare flop takes clk from an ungated leaf, which at the fast corner comes up to 0.4 ns ahead of the commit and
-# staging gates' leaves, so the old link's delay cell serves the new link from the spare to the next flop, and the
-# group's delay cell joins it there.
 proc eco3_pick_link {members place} {
     set block [ord::get_db_block]
     set behind_latch 0
@@ -230,21 +233,57 @@ proc eco3_pick_link {members place} {
     return $best
 }
 
-# Insert each flop into its chain: A, S, delay cells, B in place of A, delay cells, B
+# Clock arrival at a flop at the fast corner, which binds shift hold
+proc eco3_fast_arrival {inst} {
+    get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_min_rise
+}
+
+# Insert each flop into its chain, A to S to B in place of A to B
+# The spare's clock arrival is that of the leaf's flops. The old link's delay cells go on the new link whose
+# capture clock comes later against its launch, and the group's delay cell joins the other link only where its
+# capture clock also comes more than 0.1 ns after its launch: a link with a hold buffer read +0.16 ns of shift hold
+# on release 1.2 with its capture clock 0.08 ns late.
 set chain_of [dict create $unread_flop 3 $lost_flop 2]
-set group_delay [dict create $unread_flop spare_g30_delay_0 $lost_flop spare_g33_delay_0]
+set group_delay [dict create $unread_flop spare_g33_delay_0 $lost_flop spare_g30_delay_0]
+set leaf_flop ""
+foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isOutputSignal] && ![fix_is_spare [$iterm getInst]]} { set leaf_flop [$iterm getInst] }
+}
+set spare_arrival [eco3_fast_arrival $leaf_flop]
+puts [format "eco3: %s clocks its flops at %.3f ns at the fast corner" [$leaf_net getName] $spare_arrival]
 foreach flop [list $unread_flop $lost_flop] {
     set chain [dict get $chain_of $flop]
     set members [dict get $chains $chain]
     set link [eco3_pick_link $members [fix_centre [fix_inst $flop]]]
     if {$link eq ""} { error "eco3: chain $chain has no link with a delay cell behind its latch" }
     lassign $link cost index before after delays
+    set into [expr {$spare_arrival - [eco3_fast_arrival $before]}]
+    set out_of [expr {[eco3_fast_arrival $after] - $spare_arrival}]
     puts [format "eco3: %s goes into chain %d between %s and %s, %.1f um from both, through %s" $flop $chain \
         [$before getName] [$after getName] $cost [lmap cell $delays { $cell getName }]]
-    fix_connect $flop SCD [[$before findITerm Q] getNet]
+    puts [format "eco3: capture clock later than launch at the fast corner by %.3f ns into the spare and %.3f ns out of it" \
+        $into $out_of]
+    set spare_q [[[fix_inst $flop] findITerm Q] getNet]
     set delay [dict get $group_delay $flop]
-    eco3_gate $delay "hold delay of the chain link from $flop" [list A [[[fix_inst $flop] findITerm Q] getNet]]
-    fix_connect [lindex $delays 0] A [eco3_output $delay X eco3_chain_$chain]
+    if {$out_of >= $into} {
+        # The old delay cells serve the link out of the spare
+        set feed [[$before findITerm Q] getNet]
+        if {$into > 0.1} {
+            eco3_gate $delay "hold delay of the chain link into $flop" [list A $feed]
+            set feed [eco3_output $delay X eco3_chain_$chain]
+        }
+        fix_connect $flop SCD $feed
+        fix_connect [lindex $delays 0] A $spare_q
+    } else {
+        # The old delay cells serve the link into the spare
+        fix_connect $flop SCD [[$after findITerm SCD] getNet]
+        set feed $spare_q
+        if {$out_of > 0.1} {
+            eco3_gate $delay "hold delay of the chain link out of $flop" [list A $feed]
+            set feed [eco3_output $delay X eco3_chain_$chain]
+        }
+        fix_connect $after SCD $feed
+    }
     dict set chains $chain [linsert $members $index [list - flop clk $flop]]
 }
 

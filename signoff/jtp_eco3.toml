@@ -36,11 +36,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Twice the 57 nets that the fix adds (26) or changes (31), which leaves room for the neighbours that the router takes
+# Twice the 53 nets that the fix adds (24) or changes (29), which leaves room for the neighbours that the router takes
 # up and routes again
 [[goal]]
 figure = "nets_rerouted"
-max = 114
+max = 106
 
 [[mode]]
 name = "func"
