@@ -428,8 +428,12 @@ The stage runs these steps:
    moved, resized or turned cell stops the stage, and so does any violation. Diodes and moved cells
    cannot clear a violation in a metal-only fix, so you must change the edit instead (for example, take a
    spare of another group).
-8. It writes ``jtp_eco.odb`` and ``jtp_eco.def``, extracts again and prints setup and hold slack at both
-   corners of every touched net. ``reports/changes.txt`` lists the spares used and the nets touched.
+8. It writes ``jtp_eco.odb`` and ``jtp_eco.def``. ``reports/changes.txt`` lists the spares used and the
+   nets touched, ``reports/spares_used.txt`` every signal pin of every spare used with its net, and
+   ``reports/taken_up.txt`` the nets that the router routed again beyond the touched ones (against a DEF of
+   the start, with ``scripts/rerouted_nets.py``).
+9. It extracts again and times every touched net at both corners, in the functional mode and then in
+   shift. A negative setup or hold slack on any of them stops the stage.
 
 The fix file must change the netlist through the procedures of ``flow/metal_fix_edit.tcl`` alone, so
 that every spare used and every touched net is recorded. It must never call ``remove_fillers``,
@@ -502,7 +506,31 @@ Block, worst hold                         +0.073        +0.073
 The stage took about 20 s on four threads, the final stage 18 s and the GDS merge 25 s. The sign-off
 found the base layers unchanged (``0 changes``, with 0 cells added, removed, resized or moved and 3 nets
 routed again), proved the layout netlist equal to the synthesized netlist of release 1.1, and found no
-rule violation, open or short, in 8 minutes. A fix that uses a spare flop has not been tried.
+rule violation, open or short, in 8 minutes.
+
+Release 1.3
+-----------
+
+``make eco3`` runs the stage on the final database of release 1.2 with the fix file ``eco/eco3_fix.tcl``
+into ``build/eco3`` (*jtp specification*, "Release 1.3 fix"). The fix file finds its nets by the RTL's
+register and clock-gate names and by release 1.1's decode nets, maps 20 gates onto groups g30, g31 and
+g33, and connects two spare flops of g33. It takes their clock from the nearest ungated leaf that drives
+register-block flops alone and has room for both, and their reset and scan enable through the group's
+taps from the nearest tree nets with room. It stitches each flop into the link behind the lockup latch of
+chain 3 or chain 2 that is nearest the flop, between two register-block flops, and has a hold buffer. It
+reads the fast-corner clock arrivals of the leaf's flops and of both ends of the link, puts the link's
+hold buffer on the new link whose capture clock comes later, and takes a group's delay cell for the other
+link only where its capture clock comes more than 0.1 ns after its launch. It writes the new chain order
+to ``build/eco3/chains.txt``.
+
+On run 24 the fix touched 53 nets (24 new), the router took up 2 more, and the stage took 25 s. The worst
+slacks of the touched nets were +2.327 ns of setup at the slow corner and +0.151 ns of hold at the fast
+corner, both on chain or read-data paths, and the block's own worst slacks stayed +1.404 and +0.073 ns.
+Run 24 also showed why the leaf must drive flops alone: a first try on a leaf of clock gates, 10 um from
+the flops, clocked them 0.36 ns ahead of every other sink, and the own clock check read 0.796 ns of skew
+at the slow corner against the limit of 0.6 ns. ``make eco3-views``, ``make eco3-checks`` and
+``make eco3-picture`` follow, and ``signoff/jtp_eco3.toml`` holds the result against the final DEF of
+release 1.2 with its base layers kept.
 
 
 Technology set-up

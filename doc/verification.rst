@@ -631,3 +631,51 @@ Generator           Bad input                                    Expected failed
 
 Without group g45 the worst distance is 259.0 um, which is over the 200 um
 limit.
+
+Release 1.3
+-----------
+
+Release 1.3 adds STATUS.LOST and INFO.REVISION. Its RTL, model and testbench are release 1.1's with the
+patches ``eco/eco3_rtl.patch``, ``eco/eco3_model.patch`` and ``eco/eco3_tb.patch`` on top, which
+``make eco3-sources`` applies in ``build/eco3/src``. The sign-off of ``jtp_eco3`` runs that testbench on
+the release 1.3 RTL and, in its gate-level runs, on the synthesized and the layout netlists.
+
+The sign-off allows twelve testbench runs, so the LOST and REVISION checks run in ``+test=gain_sweep``,
+after the gain sweep and a core reset in mid-traffic. A scoreboard (``lost_cycle``) keeps the rules of
+``GainWatch`` in the model, and every STATUS read is compared with it. The run covers:
+
+- two slots with no GAIN read between (LOST set) and with a read between (LOST clear),
+- GAIN reads swept across the ready cycle at offsets -10 to -5, with a count of reads performed in the
+  ready cycle that must not be 0 (the read at -8 returns the old GAIN and counts for it),
+- clears of LOST one cycle before, in and after a set, with a count of clears in a set cycle,
+- discarded slots, whose GAIN must be read like any other,
+- rst_n alone in mid-traffic with a STATUS read waiting, reg_rst_n alone with LOST set, a GAIN read whose
+  acknowledge reg_rst_n cuts off, and an access in the first cycle after each reset,
+- INFO with REVISION 1 and the identifier and LANES unchanged.
+
+Every test now checks that a write acknowledges with zero read data, so bits 24 and 8 stay 0 on writes
+and after the acknowledge falls. ``make eco3-lost-bad`` runs ``+test=gain_sweep`` on two bad copies of
+``jtp_regs.v`` and requires the failure of each: a clear that wins over a set, and a read in the ready
+cycle booked to the new slot.
+
+Own checks on the release 1.3 layout run with ``make eco3-checks`` on copies of the fixed layout: the
+four-state check after reset on both netlists, scan shift at the new chain lengths (969 flops in chains 2
+and 3, 968 in the others), the gating ratio, the idle power ratio with the release 1.3 testbench and RTL,
+the floorplan and scan targets with the spare rules, clock insertion and skew, and the digest of release
+1.2's cells and fill, which the fix must keep. The two used spare flops count as clocked flops, and the 96
+others are printed as left out.
+
+With ``--spare-used``, the floorplan check reads the fix's list of used spares
+(``build/eco3/reports/spares_used.txt``, one line for every signal pin: spare, pin, net). A listed spare
+must be connected exactly as listed and still be dont_touch, and every other spare must still be free.
+``make eco3-checks-bad`` must pass before you rely on it:
+
+===========================  ===========================================  =================================
+Generator                    Bad input                                    Expected failed items
+===========================  ===========================================  =================================
+``drop_used_spare.py``       ``spare_g33_xor_0`` left out of the list     ``spare ties``, ``spare outputs``
+``retie_used_spare.py``      ``spare_g33_xor_0/B`` put back on its tie    ``spare used``
+===========================  ===========================================  =================================
+
+``make eco3-checks-bad`` also runs the two bad layouts of release 1.2, the digest check on a layout with
+one filler moved, and ``make eco3-lost-bad``.
