@@ -195,6 +195,8 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # Delay cells between a flop's output and the next scan input, or "" where the link has none
+# A hold buffer that repair shared between the scan input and a data input serves no link alone, since moving it
+# would move the data path too.
 proc eco3_link_delays {flop next} {
     global tech_hold_cells
     set net [[$next findITerm SCD] getNet]
@@ -206,6 +208,7 @@ proc eco3_link_delays {flop next} {
         if {$inst eq $flop} { return [lreverse $cells] }
         if {[[$inst getMaster] getName] ni $tech_hold_cells
             && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return "" }
+        if {[eco3_loads $net] != 1} { return "" }
         lappend cells $inst
         set net [[$inst findITerm A] getNet]
     }
