@@ -619,7 +619,7 @@ release 1.1's fix stage. Its fixes were made in the plan before the change was s
      - About 20 gates from the group beside the register block and its two nearest, cross-group paths
        budgeted before the mapping is fixed, and the new address loads through one shared term.
      - Run 24: 20 logic gates, 2 flops and 2 taps from g30, g31 and g33, one shared term (xor2) on address
-       bits 1 and 2, which then drive 8 and 7 loads. The worst setup slack of a touched net is +2.327 ns at
+       bits 1 and 2, which then drive 8 and 7 loads. The worst setup slack of a touched net is +2.328 ns at
        the slow corner (the read data bit 8 term). Sign-off slack and electrical of ``jtp_eco3``.
    * - 9.2
      - The RTL patch cannot stay inside ``jtp_regs``, which sees no ready cycle: for a slot with no drop or
@@ -653,10 +653,10 @@ release 1.1's fix stage. Its fixes were made in the plan before the change was s
        whose capture clock comes later, and adds a group's delay cell to the other where its capture clock
        comes more than 0.1 ns late. A first try on a leaf that drives clock gates had the spares 0.32 to 0.40
        ns ahead of the chain flops and took two delay cells. On the leaf of flops that release 1.3 uses, the
-       capture clocks come 0.005 to 0.021 ns late out of the spares and 0.019 to 0.023 ns early into them, so
+       capture clocks come 0.001 to 0.005 ns late out of the spares and 0.015 to 0.019 ns early into them, so
        the hold buffers serve and no delay cell is taken.
-     - The stage's shift hold report (run 24: +0.151 and +0.169 ns into the two spares, +0.211 and
-       +0.288 ns out of them, fast corner). Sign-off slack of ``jtp_eco3`` in shift.
+     - The stage's shift hold report (run 24: +0.151 and +0.190 ns into the two spares, +0.277 and
+       +0.293 ns out of them, fast corner). Sign-off slack of ``jtp_eco3`` in shift.
 
 The review also noted that lockup latches stand only in chains 2 and 3, so the clk part of a chain is the
 whole chain elsewhere, and that software can already infer a missed reading from a gap in the slot

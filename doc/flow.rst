@@ -517,18 +517,21 @@ register and clock-gate names and by release 1.1's decode nets, maps 20 gates on
 g33, and connects two spare flops of g33. It takes their clock from the nearest ungated leaf that drives
 register-block flops alone and has room for both, and their reset and scan enable through the group's
 taps from the nearest tree nets with room. It stitches each flop into the link behind the lockup latch of
-chain 3 or chain 2 that is nearest the flop, between two register-block flops, and has a hold buffer. It
+chain 3 or chain 2 that is nearest the flop, between two register-block flops, and has a hold buffer that
+drives that link alone. It
 reads the fast-corner clock arrivals of the leaf's flops and of both ends of the link, puts the link's
 hold buffer on the new link whose capture clock comes later, and takes a group's delay cell for the other
 link only where its capture clock comes more than 0.1 ns after its launch. It writes the new chain order
 to ``build/eco3/chains.txt``.
 
 On run 24 the fix touched 53 nets (24 new), the router took up 2 more, and the stage took 25 s. The worst
-slacks of the touched nets were +2.327 ns of setup at the slow corner and +0.151 ns of hold at the fast
+slacks of the touched nets were +2.328 ns of setup at the slow corner and +0.151 ns of hold at the fast
 corner, both on chain or read-data paths, and the block's own worst slacks stayed +1.404 and +0.073 ns.
 Run 24 also showed why the leaf must drive flops alone: a first try on a leaf of clock gates, 10 um from
 the flops, clocked them 0.36 ns ahead of every other sink, and the own clock check read 0.796 ns of skew
-at the slow corner against the limit of 0.6 ns. ``make eco3-views``, ``make eco3-checks`` and
+at the slow corner against the limit of 0.6 ns. A second try took a link whose hold buffer also drove the
+data input of ``u_control.codes[24]``, and moving the buffer's input to the spare broke that data path:
+the sign-off's gate-level runs on the layout netlist read wrong GAIN values. ``make eco3-views``, ``make eco3-checks`` and
 ``make eco3-picture`` follow, and ``signoff/jtp_eco3.toml`` holds the result against the final DEF of
 release 1.2 with its base layers kept.
 
