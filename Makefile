@@ -651,8 +651,9 @@ ECO3_CHECKS_DIR ?= $(ECO3_DIR)/checks
 .PHONY: eco3 eco3-views eco3-views-commit eco3-picture
 
 # Make the fix on release 1.2's routed database with the metal-only fix stage
-# The stage's own rules keep release 1.2 out of its prerequisites, so build release 1.2 first.
-eco3: eco2
+# The stage's own rules keep release 1.2 out of its prerequisites, so build release 1.2 and the release 1.3 sources
+# and netlist, which the sign-off reads, first.
+eco3: eco2 $(ECO3_SYNTH_DIR)/jtp.v
 	$(MAKE) --no-print-directory metal-fix METAL_FIX_START=$(ECO2_FINAL_DIR)/jtp.odb METAL_FIX_EDIT=eco/eco3_fix.tcl \
 		METAL_FIX_DIR=$(ECO3_DIR)
 
