@@ -1110,8 +1110,9 @@ RTL       The RTL frozen at commit 1905de9, signed off in runs 12 and 13.
           release 1.1 for later metal-only fixes, with the same function, built from commit 50566ce and
           signed off in run 23 (``runs/16_release_1_2.rst``). The capacitance correlation stays open.
 1.3       Release 1.3: the overrun flag STATUS.LOST for GAIN and INFO.REVISION, which reads 1, made
-          from the spare cells of release 1.2 in the metal and via layers alone ("Release 1.3 fix").
-          The base layers of release 1.2 are unchanged.
+          from 24 spare cells of release 1.2 in the metal and via layers alone ("Release 1.3 fix"),
+          with the base layers of release 1.2 unchanged. Built from commit 634bb1d and signed off in
+          run 25 (``runs/17_release_1_3.rst``). The capacitance correlation stays open.
 ========  ============================================================================================
 
 

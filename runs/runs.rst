@@ -37,6 +37,8 @@ Run  Netlist          Reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow   
 21   49,284 / 7,744   GDS (ECO)     +1.449     0          +0.070     -                0      2,268,290 (56%)       15_release_1_1
 22   49,284 / 7,744   GDS (ECO)     +1.448     0          +0.070     -                0      2,283,760 (56%)       16_release_1_2
 23   49,284 / 7,744   GDS (ECO)     +1.448     0          +0.070     -                0      2,283,760 (56%)       16_release_1_2
+24   49,221 / 7,746   GDS (fix)     +1.448     0          +0.070     -                0      2,283,760 (56%)       17_release_1_3
+25   49,221 / 7,746   GDS (fix)     +1.448     0          +0.070     -                0      2,283,760 (56%)       17_release_1_3
 ===  ===============  ============  =========  =========  =========  ===============  =====  ====================  ==========================
 
 Runs 1 to 3 started from one placement. Run 1's log was overwritten by a
@@ -68,6 +70,10 @@ Runs 22 and 23 are release 1.2, the spare cells added on the routed layout of ru
 release 1.1's, and the area column counts the spares. Run 22 built it in the working tree, and its slacks
 are from the sign-off of ``jtp_eco2`` on that build. Run 23 rebuilt the three releases from a clean
 clone, with slacks from the sign-off of ``jtp_eco2``.
+
+Runs 24 and 25 are release 1.3, STATUS.LOST and INFO.REVISION made from spare cells of run 23 in the metal
+and via layers alone. Their netlist is the resynthesized release 1.3 RTL and its flops. Run 24 is the
+working build and run 25 the release run from a fresh clone.
 
 Run 10 is run 9's flow on the RTL as it stood after the sign-off of run 9
 (``rtl/jtp_solve.v`` and ``rtl/jtp_spreader.v`` had changed). Its only

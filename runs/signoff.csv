@@ -59,3 +59,23 @@ jtp_eco2,slot_lane_cycles,63672
 jtp_eco2,synth_cells,49277
 jtp_eco2,timed_endpoints,44506
 jtp_eco2,wire_length_um,3.35919e+06
+jtp_eco3,bench_idle_end_ns,199967
+jtp_eco3,bench_idle_start_ns,3967
+jtp_eco3,bench_lanes,2
+jtp_eco3,bench_load_end_ns,2.70409e+06
+jtp_eco3,bench_load_start_ns,679010
+jtp_eco3,bench_slot_cycles,31836
+jtp_eco3,cell_area_um2,1.00536e+06
+jtp_eco3,core_area_um2,4.07097e+06
+jtp_eco3,die_area_um2,4.15325e+06
+jtp_eco3,excepted_endpoints,182
+jtp_eco3,exceptions,12
+jtp_eco3,hold_slack_ns,0.070218
+jtp_eco3,max_delays_ns,9.76562
+jtp_eco3,period_ns,9.76562
+jtp_eco3,power_mw,20.2905
+jtp_eco3,setup_slack_ns,1.44832
+jtp_eco3,slot_lane_cycles,63672
+jtp_eco3,synth_cells,49221
+jtp_eco3,timed_endpoints,44518
+jtp_eco3,wire_length_um,3.36424e+06
