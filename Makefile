@@ -685,3 +685,7 @@ doc/eco3_layout.png: scripts/eco1_picture.py $(ECO3_FINAL_DIR)/jtp.gds $(ECO3_FI
 	$(IMAGEMAGICK) $@ -colors 8 $@
 
 eco3-picture: doc/eco3_layout.png
+
+# Release 2.0: the compact derivative, level jtp_compact
+include flow/compact/flow.mk
+include tools/compact.mk
