@@ -7,6 +7,7 @@ COMPACT_DIR ?= build/compact
 COMPACT_SETTINGS := flow/compact/settings.tcl
 COMPACT_NETLIST := $(ECO3_SYNTH_DIR)/jtp.v
 COMPACT_FLOORPLAN_DIR := $(COMPACT_DIR)/floorplan
+COMPACT_PINS_DIR := $(COMPACT_DIR)/pins
 COMPACT_PLACE_DIR := $(COMPACT_DIR)/place
 COMPACT_SPARE_DIR := $(COMPACT_DIR)/spares
 COMPACT_CTS_DIR := $(COMPACT_DIR)/cts
@@ -21,8 +22,10 @@ COMPACT_LEVEL_FILES := flow/level_stage.tcl $(COMPACT_SETTINGS)
 COMPACT_STAGE_FILES := $(STAGE_FILES) $(COMPACT_LEVEL_FILES)
 COMPACT_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl $(COMPACT_LEVEL_FILES) \
 	$(TECH_FILES) $(COMPACT_NETLIST) $(SDC)
+COMPACT_PINS_INPUTS := flow/compact/pins.tcl flow/compact/pin_order.txt flow/settings.tcl $(COMPACT_LEVEL_FILES) \
+	$(TECH_FILES) $(COMPACT_FLOORPLAN_DIR)/jtp.odb
 COMPACT_PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/settings.tcl $(COMPACT_LEVEL_FILES) $(TECH_FILES) $(SDC) \
-	$(COMPACT_FLOORPLAN_DIR)/jtp.odb
+	$(COMPACT_PINS_DIR)/jtp.odb
 COMPACT_SPARE_INPUTS := flow/compact/spares.tcl flow/eco2_spares.tcl flow/settings.tcl $(COMPACT_LEVEL_FILES) \
 	$(TECH_FILES) $(SDC) $(COMPACT_PLACE_DIR)/jtp_placed.odb $(COMPACT_PLACE_DIR)/chains.txt
 COMPACT_CTS_INPUTS := flow/cts.tcl $(COMPACT_STAGE_FILES) $(COMPACT_SPARE_DIR)/jtp_placed.odb
@@ -37,6 +40,7 @@ COMPACT_MASTERS_INPUTS := flow/compact/spare_report.tcl flow/eco2_spares.tcl $(C
 COMPACT_GDS_INPUTS := flow/gds.py $(COMPACT_FINAL_DIR)/jtp.def
 
 COMPACT_FLOORPLAN_OUTPUTS := $(addprefix $(COMPACT_FLOORPLAN_DIR)/,jtp.odb jtp.def jtp.v)
+COMPACT_PINS_OUTPUTS := $(addprefix $(COMPACT_PINS_DIR)/,jtp.odb jtp.def jtp.v)
 COMPACT_PLACE_OUTPUTS := $(addprefix $(COMPACT_PLACE_DIR)/,jtp_placed.odb jtp_placed.def jtp_placed.v chains.txt)
 COMPACT_SPARE_OUTPUTS := $(addprefix $(COMPACT_SPARE_DIR)/,jtp_placed.odb jtp_placed.def jtp_placed.v chains.txt \
 	reports/groups.txt)
@@ -63,11 +67,14 @@ define compact_stage
 		|| { rm -f $(4); exit 1; }
 endef
 
-.PHONY: compact compact-floorplan compact-place compact-spares compact-cts compact-global-route compact-route \
+.PHONY: compact compact-floorplan compact-pins compact-place compact-spares compact-cts compact-global-route compact-route \
 	compact-eco compact-final compact-gds
 
 $(COMPACT_FLOORPLAN_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(COMPACT_FLOORPLAN_INPUTS)) FORCE
 	$(call stamp,$(COMPACT_FLOORPLAN_INPUTS))
+
+$(COMPACT_PINS_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(COMPACT_PINS_INPUTS)) FORCE
+	$(call stamp,$(COMPACT_PINS_INPUTS))
 
 $(COMPACT_PLACE_DIR)/inputs.sha256: $(filter-out $(TECH_DIR)/tracks.tcl,$(COMPACT_PLACE_INPUTS)) FORCE
 	$(call stamp,$(COMPACT_PLACE_INPUTS))
@@ -105,9 +112,19 @@ $(COMPACT_FLOORPLAN_OUTPUTS) &: $(COMPACT_FLOORPLAN_DIR)/inputs.sha256
 
 compact-floorplan: $(COMPACT_FLOORPLAN_DIR)/jtp.odb
 
-# Placement, chain stitching and repair
+# Signal pins in release 1.3's order on the floorplan's own slots
+# The pin placer orders the pins of each edge afresh for another outline, so the stage deals the floorplan's pin
+# shapes out again in the order of flow/compact/pin_order.txt, written by scripts/pin_order.py from release 1.3.
+$(COMPACT_PINS_OUTPUTS) &: $(COMPACT_PINS_DIR)/inputs.sha256
+	$(call compact_stage,flow/compact/pins.tcl,$(COMPACT_PLACE_DIR),$(COMPACT_PINS_DIR)/pins.log,$(COMPACT_PINS_OUTPUTS),\
+		PINS_DIR=$(COMPACT_PINS_DIR))
+
+compact-pins: $(COMPACT_PINS_DIR)/jtp.odb
+
+# Placement, chain stitching and repair, from the floorplan with its pins in order
 $(COMPACT_PLACE_OUTPUTS) &: $(COMPACT_PLACE_DIR)/inputs.sha256
-	$(call compact_stage,flow/place.tcl,$(COMPACT_PLACE_DIR),$(COMPACT_PLACE_DIR)/place.log,$(COMPACT_PLACE_OUTPUTS))
+	$(call compact_stage,flow/place.tcl,$(COMPACT_PLACE_DIR),$(COMPACT_PLACE_DIR)/place.log,$(COMPACT_PLACE_OUTPUTS),\
+		FLOORPLAN_DIR=$(COMPACT_PINS_DIR))
 
 compact-place: $(COMPACT_PLACE_DIR)/jtp_placed.def
 

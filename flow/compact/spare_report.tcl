@@ -30,6 +30,19 @@ switch -- $report {
         puts "spare_report: clock leaves of [llength $centres] groups in $output"
     }
     masters {
+        # Count the delay cells of hold repair alone, since the groups' own delay cells are of the named master
+        proc spare_delay_cell {} {
+            global tech_hold_cells
+            set counts {}
+            foreach inst [[ord::get_db_block] getInsts] {
+                set master [[$inst getMaster] getName]
+                if {[string match spare_* [$inst getName]]} continue
+                if {$master in $tech_hold_cells && [string match sg13g2_dlygate* $master]} { dict incr counts $master }
+            }
+            if {![dict size $counts]} { error "spare_report: the layout holds no delay cell of the hold list outside the groups" }
+            puts "spare_report: delay cells of the hold list outside the groups: $counts"
+            return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+        }
         set channel [open $output w]
         set status 0
         foreach {kind setting find} [list clock $spare_clock_master spare_leaf_buffer delay $spare_delay_master spare_delay_cell] {
