@@ -21,7 +21,8 @@ Running the flow
 ``make gds`` builds every stage from the RTL to the GDS. ``make signoff`` does the same from a clean
 checkout and then writes the hand-off views, runs the project's own checks, the sign-off command and the
 correlation checks. ``make views`` writes the hand-off views described in *Integration notes*, and
-``make picture`` draws ``doc/layout.png`` from the final DEF.
+``make picture`` draws ``doc/layout.png`` from the final DEF. ``make compact`` builds release 2.0 (see
+"Compact derivative").
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +536,217 @@ the sign-off's gate-level runs on the layout netlist read wrong GAIN values. ``m
 ``make eco3-picture`` follow, and ``signoff/jtp_eco3.toml`` holds the result against the final DEF of
 release 1.2 with its base layers kept.
 
+
+Compact derivative
+==================
+
+Release 2.0, the compact derivative, builds the function of release 1.3 again on every layer, on a
+smaller outline (*jtp joint-transmission precoder: specification*, "Compact derivative"). It runs the
+stage scripts of release 1.0 with settings and folders of its own, and with two more stages, one that
+puts the pins in release 1.3's order and one that places the spare groups before the clock tree. Its targets are in ``flow/compact/flow.mk``, which the Makefile
+includes, and every output lands under ``build/compact``.
+
+Building the level
+------------------
+
+``make compact`` builds every stage of the level from the netlist to the GDS, with both spare reports.
+The netlist is the synthesis of release 1.3's sources (``build/eco3/synth/jtp.v``), which
+``make eco3-synth`` writes. Make synthesizes it first when it is missing or older than its inputs, and
+the floorplan stamp hashes it, so a new netlist rebuilds the whole level. You can also build up to one
+stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 24 32
+
+   * - Stage
+     - Target
+     - Script
+     - Writes, under ``build/compact``
+   * - Floorplan, power grid and scan swap
+     - ``make compact-floorplan``
+     - ``flow/floorplan.tcl``, ``pdn.tcl``, ``scan.tcl``
+     - ``floorplan/jtp.odb``, ``.def``, ``.v``
+   * - Signal pins in release 1.3's order
+     - ``make compact-pins``
+     - ``flow/compact/pins.tcl``
+     - ``pins/jtp.odb``, ``.def``, ``.v``
+   * - Placement and chain stitching
+     - ``make compact-place``
+     - ``flow/place.tcl``, ``scan.tcl``
+     - ``place/jtp_placed.odb``, ``.def``, ``.v``, ``chains.txt``
+   * - Spare groups
+     - ``make compact-spares``
+     - ``flow/compact/spares.tcl``
+     - ``spares/jtp_placed.odb``, ``.def``, ``.v``, ``chains.txt``, ``reports/groups.txt``,
+       ``reports/changes.txt``
+   * - Clock tree, then the groups' clock leaves
+     - ``make compact-cts``
+     - ``flow/cts.tcl``, ``flow/compact/spare_report.tcl``
+     - ``cts/jtp_cts.odb``, ``.def``, ``.v``, ``.sdc``, ``reports/spare_clock_taps.txt``
+   * - Global routing
+     - ``make compact-global-route``
+     - ``flow/global_route.tcl``
+     - ``route/jtp_global.odb``, ``.def``
+   * - Detailed routing
+     - ``make compact-route``
+     - ``flow/route.tcl``
+     - ``route/jtp_routed.odb``, ``.def``
+   * - Routed ECO, and its check in a second session
+     - ``make compact-eco``
+     - ``flow/eco.tcl``
+     - ``eco/jtp_eco.odb`` and the extractions of both sessions
+   * - Final views, then the groups' masters
+     - ``make compact-final``
+     - ``flow/final.tcl``, ``flow/compact/spare_report.tcl``
+     - ``final/jtp.odb``, ``.def``, ``jtp.v``, ``jtp_power.v``, ``jtp.sdc``, the three SPEF files,
+       ``reports/spare_masters.txt``
+   * - GDS
+     - ``make compact-gds``
+     - ``flow/gds.py``
+     - ``final/jtp.gds``
+
+Each stage writes its log beside its database, as in the release flow, and ``spares.log`` for the spare
+stage. The two spare reports log to ``cts/spare_taps.log`` and ``final/spare_masters.log``. The SRAM
+views that the timing set-up mends go to ``build/compact/liberty``, so the level writes nothing
+outside its folder. To build a trial beside it, move the whole level with ``COMPACT_DIR``, for example
+``make compact COMPACT_DIR=build/compact_trial``.
+
+Settings of the level
+---------------------
+
+Every stage of the level runs ``flow/level_stage.tcl`` in the router, and make names the stage script in
+``LEVEL_STAGE`` and the level's settings in ``LEVEL_SETTINGS``. Each time the stage script sources
+``flow/settings.tcl``, the runner sources ``flow/compact/settings.tcl`` right after it, so the level's
+values replace the block's before any command reads them. The stage scripts stay those of release 1.0,
+and no target of releases 1.0 to 1.3 reads the level's file. The second line of every log of the level
+names it::
+
+    level_stage: settings of the level from /work/main/flow/compact/settings.tcl
+
+The runner stops when a stage never sources ``flow/settings.tcl``, because the level's values would then
+be missing. Make also passes the level's netlist and folders to every stage in the environment
+(``NETLIST``, ``FLOORPLAN_DIR``, ``PLACE_DIR``, ``CTS_DIR``, ``ROUTE_DIR``, ``ECO_DIR``, ``FINAL_DIR``,
+``LIBERTY_DIR`` and ``SPARE_DIR``). Placement reads the pin stage's floorplan and writes to
+``build/compact/place``, and every stage after the spare stage reads ``build/compact/spares`` as its
+placement folder, so that the groups reach the clock tree.
+
+=========================  ==========================  ===========================================
+Setting                    Level                       Note
+=========================  ==========================  ===========================================
+``target_utilization``     0.65                        0.53 for releases 1.0 to 1.3
+``resp_channel_share``     340 / (340 + 265)           as for releases 1.0 to 1.3
+``layer_rc_file``          ``flow/layer_rc.tcl``       the table of releases 1.0 to 1.3
+``spare_clock_master``     sg13g2_buf_2                the group's clock buffer
+``spare_delay_master``     sg13g2_dlygate4sd3_1        the group's delay cell
+=========================  ==========================  ===========================================
+
+Every other value, the stage margins included, comes from ``flow/settings.tcl``. Note that the layer RC
+table and the margins were fitted on the layouts of release 1.0 (runs 9, 14 and 16) and have not been
+fitted on the derivative. To change a value for the level alone, set it in
+``flow/compact/settings.tcl``. Every stamp of the level hashes that file and the runner, so the whole
+level then runs again from the floorplan.
+
+Pin stage
+---------
+
+The pin placer orders the pins of each edge afresh for every outline, so the derivative's floorplan
+alone would give the chip other pin orders than release 1.3. ``make compact-pins`` runs
+``flow/compact/pins.tcl`` on the floorplan. It keeps the floorplan's pin shapes, which sit on tracks in
+the right windows, and deals them out again along each edge in the order of
+``flow/compact/pin_order.txt``. That file is written by ``scripts/pin_order.py`` from release 1.3's final
+DEF and committed; ``make compact-pin-order`` writes it again. The stage stops when an edge holds other
+pins than the file names or pins of several layers or sizes. Run 27 moved 388 of the 403 signal pins, and
+its log lists the scan pins from west to east.
+
+Spare stage
+-----------
+
+``make compact-spares`` runs ``flow/compact/spares.tcl`` on the placed database. It finds the regions,
+the grid, the group places and the ties with the procedures of release 1.2's stage ("Spare cells"), so
+the groups follow the same rules. The differences come from running before the clock tree:
+
+- The stage locks no cell of the layout, takes no fill out and routes nothing. The router routes the tie
+  nets together with every other net.
+- The group's clock buffer and delay cell are the level's ``spare_clock_master`` and
+  ``spare_delay_master``, because the layout has neither a clock tree nor hold repair to take them from.
+  The stage stops if the buffer is not among the flow's clock buffers or the delay cell not among its
+  hold cells.
+- After legalizing the groups, the stage locks every spare cell, so that the clock tree, repair and the
+  routed ECO stage cannot move one.
+
+It stops when a row point lies beyond 200 um from every group's centre. As in release 1.2 it then connects
+the supplies with ``global_connect``, checks them and marks the spares dont_touch only after that, since
+``global_connect`` skips a dont_touch cell. It writes the database under the placement's names into
+``build/compact/spares``, with a copy of ``chains.txt``, because the spare flops join no chain.
+
+``reports/groups.txt`` gives one group a line (number, name, target place, centre of its cells, cell
+count and the farthest cell's distance from the target), and the later reports read the centres from it.
+``reports/changes.txt`` counts the cells of each master and gives the worst distances. Run 27 ended
+with::
+
+    eco2: 41 groups (6 beside blocks, 8 in gaps)
+    spares: 902 spare cells in 41 groups, 1476 inputs on 205 tie cells
+    spares: worst distance from a row point to the centre of its nearest group 193.1 um, at 805.0 13.2
+
+Spare reports
+-------------
+
+Two reports follow the groups through the layout. Both run ``flow/compact/spare_report.tcl`` in a
+session of their own, and ``SPARE_REPORT`` selects which one.
+
+After the clock tree, ``make compact-cts`` reads ``build/compact/cts/jtp_cts.odb`` and writes
+``build/compact/cts/reports/spare_clock_taps.txt``. For every group and for both clk and reg_clk it lists
+the nearest leaf net that drives scan flop clock pins and has room for another load under the fanout
+limit of 8, with its load count and its distance from the group's centre in um. It serves a later fix
+that gives a spare flop a clock, as ``clock_taps.txt`` does for release 1.2 ("Spare cells").
+
+After the final stage, ``make compact-final`` reads ``build/compact/final/jtp.odb``, which holds the
+cells that the routed ECO stage left, and finds the clock buffer that drives most register clock pins and
+the delay cell of the hold list that the layout holds most, as release 1.2's stage did.
+``reports/spare_masters.txt`` in the final folder gives one line for the clock buffer and one for the
+delay cell, each with the setting, the layout's cell and ``same`` or ``DIFFERENT``, and
+``spare_masters.log`` gives the counts behind them.
+
+The delay cells of the groups themselves (one a group) are left out of the count, so that only hold
+repair's cells decide. The report does not stop the build, so you must
+read it after every ``make compact``. When a line reads ``DIFFERENT``, set the layout's cell in
+``flow/compact/settings.tcl`` and build the level again.
+
+Restarting a stage of the level
+-------------------------------
+
+The level uses content stamps as the release flow does ("Restarting from a stage"), with the stamps
+below under ``build/compact``. As there, a stage deletes its outputs before it starts and again when it
+fails, and keeps its log.
+
+===============================  ========================
+Stamp                            Stage
+===============================  ========================
+``floorplan/inputs.sha256``      floorplan
+``pins/inputs.sha256``           pin order
+``place/inputs.sha256``          placement
+``spares/inputs.sha256``         spare groups
+``cts/inputs.sha256``            clock tree
+``cts/taps_inputs.sha256``       the groups' clock leaves
+``route/global_inputs.sha256``   global routing
+``route/inputs.sha256``          detailed routing
+``eco/inputs.sha256``            routed ECO
+``final/inputs.sha256``          final views
+``final/masters_inputs.sha256``  the groups' masters
+``final/gds_inputs.sha256``      GDS
+===============================  ========================
+
+To run a stage again with the same inputs, delete its stamp and ask for the level, for example:
+
+.. code-block:: sh
+
+   rm build/compact/spares/inputs.sha256
+   make compact
+
+The spare stage runs again, and each later stage runs again only if the database before it changed. To
+restart the whole level, delete every stamp under ``build/compact``. The stamps of releases 1.0 to 1.3
+are separate, so the level never sets off a layout stage of those releases.
 
 Technology set-up
 =================

@@ -534,6 +534,100 @@ joins a different scan chain, so chains 2 and 3 hold 969 flops and the other six
 of release 1.2 no longer fit, so make them again from the release 1.3 netlist and its chain order. The
 views of release 1.3 are committed under ``views/release_1.3/``.
 
+Release 2.0
+-----------
+
+Release 2.0 is the compact derivative of the block. It has the function, registers and ports of release
+1.3, and INFO.REVISION still reads 1, so software written for release 1.3 runs on it unchanged. The
+layout is new on every layer, on a smaller die, and nothing of the placement, clock tree, routing or
+spare groups of releases 1.0 to 1.3 is kept. *jtp joint-transmission precoder: specification*, "Compact
+derivative", derives its outline. The figures below come from run 27, the first full layout of release 2.0. Its timing, power and IR drop are not measured yet, so the figures of runs 18 and 19 in
+the sections above do not apply to it.
+
+The die runs from (0.08, 1.34) to (2181.52, 1559.80) um in the block's coordinates, 2181.44 x 1558.46 um,
+and the core from (10.08, 11.34) to (2171.52, 1549.80) um, 2161.44 x 1538.46 um.
+
+The pins stand on the same edges and layers and in the same order as in release 1.3, the stream pins
+again in the channels of the memories that they write and the scan pairs in chain order from west to east
+at the east end of the north pins. Only their places are new, since the channels and the middle column
+are shorter. Route the chip to the abstract of the release that you place.
+
+.. list-table:: Pins of run 27
+   :header-rows: 1
+   :widths: 8 8 40 22 22
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span (um)
+     - Pitch (um)
+   * - West
+     - Metal3
+     - ``est_*`` (67 pins), in the estimate channel
+     - y 1268.48 to 1325.60
+     - 0.84, one gap of 2.52
+   * - West
+     - Metal3
+     - ``sym_*`` (35 pins), in the symbol channel
+     - y 161.36 to 219.32
+     - 0.84 to 12.60
+   * - East
+     - Metal3
+     - ``chip_*``, ``fe_*`` (196 pins)
+     - y 365.48 to 632.60
+     - 0.84 to 8.40
+   * - North
+     - Metal2
+     - ``reg_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` (89 pins)
+     - x 805.04 to 1181.36
+     - 0.96 to 103.68
+   * - North
+     - Metal2
+     - ``scan_in[i]`` beside ``scan_out[i]``, chain 0 westmost (16 pins)
+     - x 1188.08 to 1221.68
+     - 0.96 to 6.72
+
+The spans are those of the pin centres. Pins stand on every second track at the least, so the pitch is
+0.84 um on Metal3 and 0.96 um on Metal2 or a multiple of it where the placer leaves a gap.
+
+The supply pins are the TopMetal1 straps of the block's grid, with the width and pitch of release 1.3.
+They run north to south over the core height (y 11.12 to 1550.02 um), and you join them from TopMetal2
+as before.
+
+==========  ==========  ==========  =====  ===================================  ===============
+Net         Width (um)  Pitch (um)  Count  First strap, x (um)                  Last strap, x
+==========  ==========  ==========  =====  ===================================  ===============
+VSS         4.0         75.6        29     26.98 to 30.98 (centre 28.98)        2145.78 centre
+VDD         4.0         75.6        28     64.78 to 68.78 (centre 66.78)        2107.98 centre
+==========  ==========  ==========  =====  ===================================  ===============
+
+VDD and VSS alternate 37.8 um apart, with a VSS strap westmost and eastmost. Release 1.3 has 31 VDD and
+32 VSS straps on the same grid. The Metal5 and Metal1 layers of the grid are those of release 1.3.
+
+The scan chains of run 26 (``build/compact/place/chains.txt``) hold all 7,746 flops. The spare flops are
+not on any chain. Make scan patterns from the netlist and chain order of release 2.0, since neither
+matches release 1.3.
+
+=====  =====  =============  ============  ==========================
+Chain  Flops  reg_clk flops  clk flops     Lockup latch
+=====  =====  =============  ============  ==========================
+0      969    0              969           none
+1      969    0              969           none
+2      968    0              968           none
+3      968    17             951           scan_lockup_0, after 17
+4      968    55             913           scan_lockup_1, after 55
+5      968    13             955           scan_lockup_2, after 13
+6      968    0              968           none
+7      968    0              968           none
+=====  =====  =============  ============  ==========================
+
+The views of every release name the cell ``jtp``, but the abstract of release 2.0 differs from that of
+releases 1.0 to 1.3 in its size, pins and supply straps. The views of release 1.x and of release 2.0 are
+therefore alternatives, and they must never share one library, because both define the same cell. The
+abstract and timing views of release 2.0 go in ``views/release_2.0/`` (``jtp.lef``, ``jtp_slow.lib``,
+``jtp_typ.lib`` and ``jtp_fast.lib``).
+
+
 Known limits
 ------------
 

@@ -992,6 +992,123 @@ supply pin layer, nothing on TopMetal2, and eight chains that differ by at most
 one flop, cover every flop and change clock trees only through a lockup latch.
 
 
+Compact derivative
+------------------
+
+Release 2.0 is the compact derivative of the block, signed off as the level ``jtp_compact``. It has the
+function of release 1.3 (INFO.REVISION reads 1) and is built on every layer from a new synthesis of
+release 1.3's sources, on a smaller outline. The rules of this section hold for it, except for the
+utilization and the time at which the spare groups are placed. The core is sized for 65% utilization at
+the floorplan, counted as above, and the die area must not exceed 3,425,000 um2. The floorplan script is
+the one that builds releases 1.0 to 1.3, and the settings of the level stand in
+``flow/compact/settings.tcl``, which each stage of the level reads right after ``flow/settings.tcl``.
+
+The figures below come from run 27, the first full layout of the derivative, whose floorplan equals that of
+run 26, its first placement. The column of
+release 1.3 is the floorplan and placement of run 18, which releases 1.1 to 1.3 keep, with the spare
+groups of release 1.2 (run 22).
+
+That netlist has 883,076 um2 of standard cells with every flop at its scan twin's area, so the core area
+is (1,278,404 + 883,076) / 0.65 = 3,325,354 um2. With w = 1.4 h, the equation
+(w - 20)(h - 20) = A becomes 1.4 h^2 - 48 h + 400 - A = 0, which gives a die height of 1558.33 um. The
+core height of 1538.33 um is 406.97 rows and is rounded to 407 rows (1538.46 um). The core width is then
+A / 1538.46 = 2161.48 um, or 4503.09 sites, and is rounded to 4503 sites (2161.44 um). The core's lower
+left corner lies at (10.08, 11.34) um as before, and the die is 2181.44 x 1558.46 um (1.400 : 1). Its
+area of 3,399,687 um2 is 25,313 um2 under the limit and 18.1% below that of release 1.3.
+
+The macro columns are as wide as before, so the middle column shrinks with the core to
+2161.44 - 2 x 794.48 = 572.48 um. It holds the lanes, the reciprocal square root, the sequencer and the
+register block. The east column's free height is 1538.46 - 1009.38 = 529.08 um. Its share of 340 / 605,
+297.33 um or 78.66 rows, is rounded down to 78 rows and gives a response channel of 294.84 um, and the
+factor band takes the other 234.24 um. The west column keeps its estimate and symbol channels of 100 um,
+which leaves 1538.46 - 820.24 = 718.22 um between u_est1 and u_sym0.
+
+=====================================  =================================  =================================
+Quantity                               Release 1.3 (run 18)               Release 2.0 (run 27)
+=====================================  =================================  =================================
+Utilization target                     53%                                65%
+Macro area (7 SRAMs)                   1,278,404 um2                      1,278,404 um2
+Standard cells, scanned                879,180 um2                        883,076 um2
+Core area, (macros + cells) / target   4,070,913 um2                      3,325,354 um2
+Core                                   2393.28 x 1701.00 um               2161.44 x 1538.46 um
+Rows and sites                         450 rows of 4986 sites             407 rows of 4503 sites
+Die                                    2413.28 x 1721.00 um (1.402 : 1)   2181.44 x 1558.46 um (1.400 : 1)
+Die area                               4,153,255 um2                      3,399,687 um2
+Utilization at the floorplan           53.00%                             65.00%
+Utilization after placement            54.28%                             66.58%
+Middle column                          804.32 um                          572.48 um
+West column, between the pairs         880.76 um                          718.22 um
+East column, free height               691.62 um                          529.08 um
+Response channel                       385.56 um (102 rows)               294.84 um (78 rows)
+Factor band                            306.06 um                          234.24 um
+Estimate and symbol channels           100 um each                        100 um each
+=====================================  =================================  =================================
+
+Utilization after placement counts the macros and every placed cell, tie cells and repair buffers
+included, against the core area (2,209,870 um2 in run 18 and 2,214,112 um2 in run 27). Every macro keeps
+its column, orientation and pin edge. The lower pair of the west column keeps its places, since it is
+placed up from the core's bottom edge, and every other macro moves with the core's top or east edge.
+
+========  ===========  ==========================  ==========================
+Instance  Orientation  Lower left, release 1.3     Lower left, release 2.0
+========  ===========  ==========================  ==========================
+u_est0    R0           10.08, 1521.00              10.08, 1358.46
+u_est1    MX           10.08, 1229.66              10.08, 1067.12
+u_sym0    R0           10.08, 230.12               10.08, 230.12
+u_sym1    MX           10.08, 11.34                10.08, 11.34
+u_factor  R0           1618.88, 1375.88            1387.04, 1213.34
+u_resp0   R0           1618.88, 733.36             1387.04, 642.64
+u_resp1   MX           1618.88, 11.34              1387.04, 11.34
+========  ===========  ==========================  ==========================
+
+The pins stand on the same edges, layers and channels and in the same order as in release 1.3. A pin stage
+after the floorplan deals the floorplan's own pin shapes out again in release 1.3's order, since the pin
+placer orders every edge afresh for another outline. The windows are
+y 1268.46 to 1348.46 um for ``est_*``, y 140.12 to 220.12 um for ``sym_*``, y 357.80 to 632.64 um for the
+east pins and x 804.56 to 1377.04 um on the north edge.
+
+The spare groups have the contents and tie rule of release 1.2 ("Spare cells"), and every standard-cell
+site must again lie within 200 um of the centre of a group. They are placed after detailed placement and
+before the clock tree, and then locked and marked dont_touch, so that the tree, repair and routing
+work round them. A group's clock buffer and delay cell are settings of the level (sg13g2_buf_2 and
+sg13g2_dlygate4sd3_1), because neither a clock tree nor hold repair exists when the groups are placed. A
+report after the routed ECO stage says whether they are still the tree's leaf buffer and the delay cell
+that hold repair used most, and a report after the clock tree gives each group's nearest clock leaf.
+
+The grids are laid out by the rules of release 1.2 (*Layout flow*, "Spare cells") on the regions of the
+new outline:
+
+==============================  ==================  ============  ====================
+Region                          Size (um)           Grid          Corner to centre
+==============================  ==================  ============  ====================
+West column, symbol channel     795 x 76            3 x 1         138 um
+West column, middle             795 x 696           3 x 3         176 um
+West column, estimate channel   795 x 76            3 x 1         138 um
+Middle column                   572 x 1,538         2 x 6         192 um
+East column, response channel   795 x 272           3 x 1         190 um
+East column, factor band        795 x 212           3 x 1         170 um
+==============================  ==================  ============  ====================
+
+Six of the 33 grid nodes moved beside the often-changed blocks, by 31.1 to 117.3 um. That left eight row
+points beyond 195 um, up to 303 um at the north-east corner of the middle column, all in regions where a
+node had moved, and a group was added at each.
+
+=====================================================  ==================  ==================
+Spare groups                                           Release 1.2         Release 2.0
+=====================================================  ==================  ==================
+Grid nodes, moved beside blocks, added                 45, 6, 4            33, 6, 8
+Groups                                                 49                  41
+Cells (logic and tie)                                  1,078 (833, 245)    902 (697, 205)
+Cell area, share of the row area                       15,470 um2, 0.58%   12,944 um2, 0.67%
+Worst distance from a row point to its nearest group   195.4 um            193.1 um
+The same along the axes                                276.2 um            272.6 um
+=====================================================  ==================  ==================
+
+Each spare cell of run 27 landed within 27.4 um of its group's place, and the worst row point lies at the
+south-west corner of the middle column (805.0, 13.2 um). The spare flops stay out of the scan chains. The
+eight chains of run 27 hold 969, 969 and six times 968 flops (7,746 in all) and have three lockup
+latches.
+
 Flow bring-up
 =============
 
@@ -1113,6 +1230,11 @@ RTL       The RTL frozen at commit 1905de9, signed off in runs 12 and 13.
           from 24 spare cells of release 1.2 in the metal and via layers alone ("Release 1.3 fix"),
           with the base layers of release 1.2 unchanged. Built from commit 634bb1d and signed off in
           run 25 (``runs/17_release_1_3.rst``). The capacitance correlation stays open.
+2.0       Release 2.0, the compact derivative (level ``jtp_compact``): the function of release 1.3, with
+          INFO.REVISION still at 1, built anew on every layer from a synthesis of release 1.3's sources
+          on a die of 2181.44 x 1558.46 um at 65% utilization ("Compact derivative"). Its 41 spare groups
+          are placed before the clock tree. Run 26 made its first floorplan and placement, and it is not
+          signed off yet.
 ========  ============================================================================================
 
 

@@ -208,3 +208,10 @@ doc/compact_layout.png: scripts/eco1_picture.py $(COMPACT_FINAL_DIR)/jtp.gds $(C
 	$(IMAGEMAGICK) $@ -colors 8 $@
 
 compact-picture: doc/compact_layout.png
+
+# Pin order of release 1.3, committed for the pin stage
+.PHONY: compact-pin-order
+compact-pin-order: scripts/pin_order.py
+	test -f $(ECO3_DIR)/final/jtp.def
+	python3 scripts/pin_order.py $(ECO3_DIR)/final/jtp.def flow/compact/pin_order.txt \
+		--source "release 1.3's final DEF ($(ECO3_DIR)/final/jtp.def, run 25)"
