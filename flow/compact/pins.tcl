@@ -44,6 +44,56 @@ foreach bterm [$block getBTerms] {
         [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Keep every slot clear of the macros' halos
+# The pin placer may put a pin's centre on a window's edge, so that half its shape lies in a halo. Such a slot is
+# moved inward by two tracks at a time, past any slot that it meets.
+set halo [expr {round($macro_halo * $dbu)}]
+set blocked {west {} east {} north {} south {}}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set core [$block getCoreArea]
+    if {[$box xMin] <= [$core xMin]} { dict lappend blocked west [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]] }
+    if {[$box xMax] >= [$core xMax]} { dict lappend blocked east [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]] }
+    if {[$box yMax] >= [$core yMax]} { dict lappend blocked north [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]] }
+}
+set cleared 0
+dict for {edge edge_slots} $slots {
+    set vertical [expr {$edge in {west east}}]
+    set step [expr {2 * round(($vertical ? 0.42 : 0.48) * $dbu)}]
+    set taken [lmap slot $edge_slots { lindex $slot 0 }]
+    set moved_slots {}
+    foreach slot $edge_slots {
+        lassign $slot along name layer x1 y1 x2 y2
+        set low [expr {$vertical ? $y1 : $x1}]
+        set high [expr {$vertical ? $y2 : $x2}]
+        foreach span [dict get $blocked $edge] {
+            lassign $span block_low block_high
+            if {$high <= $block_low || $low >= $block_high} continue
+            set shift [expr {$low < $block_low ? -$step : $step}]
+            if {abs($low - $block_low) > abs($high - $block_high)} { set shift [expr {abs($shift)}] } else { set shift [expr {-abs($shift)}] }
+            set offset 0
+            while 1 {
+                incr offset $shift
+                set new_low [expr {$low + $offset}]
+                set new_high [expr {$high + $offset}]
+                set clear [expr {$new_high <= $block_low || $new_low >= $block_high}]
+                if {$clear && [expr {$along + $offset}] ni $taken} break
+                if {abs($offset) > 100 * $step} { error "pins: no free slot near [$block findBTerm $name] on the $edge edge" }
+            }
+            puts [format "pins: %s slot of %s moved by %.2f um, out of a halo" $edge $name [expr {$offset / double($dbu)}]]
+            set taken [lreplace $taken [lsearch $taken $along] [lsearch $taken $along] [expr {$along + $offset}]]
+            set along [expr {$along + $offset}]
+            if {$vertical} { incr y1 $offset; incr y2 $offset } else { incr x1 $offset; incr x2 $offset }
+            incr cleared
+            break
+        }
+        lappend moved_slots [list $along $name $layer $x1 $y1 $x2 $y2]
+    }
+    dict set slots $edge $moved_slots
+}
+puts "pins: $cleared slots moved out of a halo"
+
 # Deal the shapes out in the released order
 set moved 0
 dict for {edge edge_slots} $slots {
