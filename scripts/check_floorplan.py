@@ -9,7 +9,8 @@ import re
 import sys
 
 # Targets of the specification
-UTILIZATION = (0.52, 0.54)
+UTILIZATION = 0.53
+UTILIZATION_TOLERANCE = 0.01
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.01
 CORE_MARGIN = 10.0
@@ -316,6 +317,9 @@ def main():
     parser.add_argument("--placed", default="build/place/jtp_placed.def")
     parser.add_argument("--chains", default="build/place/chains.txt")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--level-settings",
+                        help="settings of a derived level, read after --settings, whose values replace the base ones and "
+                             "whose target_utilization becomes the utilization target")
     parser.add_argument("--tech", default=os.path.join(os.environ.get("TECH_DIR", "build/tech"), "tech.tcl"))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef"))
     parser.add_argument("--spare-groups", type=int, help="number of spare cell groups, which turns the spare rules on")
@@ -341,6 +345,17 @@ def main():
         print(f"check_floorplan: reading {args.placed}", flush=True)
         placed = read_def(args.placed)
         settings = read_settings(args.settings)
+        target = UTILIZATION
+        if args.level_settings:
+            print(f"check_floorplan: reading {args.level_settings}", flush=True)
+            level = read_settings(args.level_settings)
+            try:
+                target = float(level["target_utilization"])
+            except KeyError:
+                raise InputError(f"{args.level_settings} sets no target_utilization")
+            except ValueError:
+                raise InputError(f"{args.level_settings} sets target_utilization to '{level['target_utilization']}'")
+            settings.update(level)
         tech = read_settings(args.tech)
         chain_text = read_text(args.chains)
         spare_marks = None
@@ -373,7 +388,12 @@ def main():
             return float(settings[name])
         except (KeyError, ValueError):
             return None
-    report.item(number("target_utilization") == 0.53, "settings utilization", f"target_utilization {settings.get('target_utilization')}")
+    if args.level_settings:
+        report.item(number("target_utilization") == target, "settings utilization",
+                    f"target_utilization {settings.get('target_utilization')} in {args.level_settings}, level target {target:g}")
+    else:
+        report.item(number("target_utilization") == UTILIZATION, "settings utilization",
+                    f"target_utilization {settings.get('target_utilization')}")
     report.item(number("aspect_ratio") == ASPECT_RATIO, "settings aspect ratio", f"aspect_ratio {settings.get('aspect_ratio')}")
     report.item(number("core_margin") == CORE_MARGIN, "settings core margin", f"core_margin {settings.get('core_margin')}")
     report.item(number("macro_halo") == MACRO_HALO, "settings halo", f"macro_halo {settings.get('macro_halo')}")
@@ -402,8 +422,10 @@ def main():
     used = sum(masters[entry["master"]]["width"] * masters[entry["master"]]["height"]
                for entry in floorplan["components"].values())
     utilization = used / core_area
-    report.item(UTILIZATION[0] <= utilization <= UTILIZATION[1], "utilization at the floorplan",
-                f"{100 * utilization:.2f}% of {core_area:.0f} um2 (target 53 +- 1%)")
+    low, high = round(target - UTILIZATION_TOLERANCE, 6), round(target + UTILIZATION_TOLERANCE, 6)
+    source = f" from {args.level_settings}" if args.level_settings else ""
+    report.item(low <= utilization <= high, "utilization at the floorplan",
+                f"{100 * utilization:.2f}% of {core_area:.0f} um2 (target {100 * target:g} +- {100 * UTILIZATION_TOLERANCE:g}%{source})")
     placed_used = sum(masters[entry["master"]]["width"] * masters[entry["master"]]["height"]
                       for entry in placed["components"].values())
     print(f"INFO  utilization after placement: {100 * placed_used / core_area:.2f}%")

@@ -33,6 +33,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--source", required=True, help="what the DEF is, for the file's header")
+    parser.add_argument("--expect", help="an order file that the DEF must keep, edge by edge")
     args = parser.parse_args()
     try:
         pins = read_pins(args.def_file)
@@ -50,6 +51,24 @@ def main():
                 channel.write(f"{edge} {name}\n")
     counts = {edge: sum(1 for pin in pins if pin[0] == edge) for edge in ("west", "east", "north", "south")}
     print(f"pin_order: {len(pins)} signal pins {counts} written to {args.output}")
+    if args.expect:
+        try:
+            wanted = [line.split() for line in open(args.expect) if line.strip() and not line.startswith("#")]
+        except OSError as error:
+            print(f"pin_order: FAIL: cannot read {args.expect}: {error}")
+            return 1
+        found = [line.split() for line in open(args.output) if line.strip() and not line.startswith("#")]
+        if any(len(entry) != 2 for entry in wanted):
+            print(f"pin_order: FAIL: unparsed line in {args.expect}")
+            return 1
+        misplaced = sum(1 for index, entry in enumerate(found) if index >= len(wanted) or wanted[index] != entry)
+        misplaced += max(0, len(wanted) - len(found))
+        if misplaced:
+            first = next((f"{entry[1]} on the {entry[0]} edge" for index, entry in enumerate(found)
+                          if index >= len(wanted) or wanted[index] != entry), "a missing pin")
+            print(f"pin_order: FAIL: {misplaced} of {len(wanted)} pins out of the order of {args.expect}, first {first}")
+            return 1
+        print(f"pin_order: every edge keeps the order of {args.expect}")
     return 0
 
 
