@@ -196,33 +196,51 @@ ci:
 	$(MAKE) eco3-sources
 	$(SIGNOFF) validate signoff/jtp_eco3.toml
 	$(SIGNOFF) run signoff/jtp_eco3.toml --only lock,design,bench -j 4 --out build/signoff_ci_eco3
+	$(MAKE) compact-spares
+	$(MAKE) compact-floorplan-ci
+	$(MAKE) compact-equivalence-placed
+	$(SIGNOFF) validate signoff/jtp_compact.toml
+	$(SIGNOFF) run signoff/jtp_compact.toml --early $(COMPACT_SPARE_DIR)/jtp_placed.def
+	$(SIGNOFF) run signoff/jtp_compact.toml --only lock,design,bench -j 4 --out build/signoff_ci_compact
 
 # Whole sign-off from the sources
-# Build every view of the three releases, start the three sign-off runs side by side in the background, run the
-# project's own checks on each layout meanwhile, then wait for the sign-off runs and take the equivalence and
-# correlation steps that read their results. Every step runs even if another fails. Keep the sign-off command off
-# the lines that hold $(MAKE), since make -n runs those lines.
-SIGNOFF_STEPS := views eco1_views eco2_views eco3_views metal_fix_trial own_checks eco1_checks eco2_checks eco3_checks \
-	signoff eco1_signoff eco2_signoff eco3_signoff metal_fix_signoff correlation eco1_equivalence eco1_correlation \
-	eco2_equivalence eco2_correlation eco3_equivalence eco3_correlation
-SIGNOFF_RUNS := signoff:jtp eco1_signoff:jtp_eco1 eco2_signoff:jtp_eco2 eco3_signoff:jtp_eco3
+# Build every view of the four releases and the derivative, start the five sign-off runs in the background as the
+# machine's cores and memory allow, run the project's own checks on each layout meanwhile, then wait for the sign-off
+# runs and take the equivalence and correlation steps that read their results. Every step runs even if another fails.
+# Keep the sign-off command off the lines that hold $(MAKE), since make -n runs those lines.
+SIGNOFF_STEPS := views eco1_views eco2_views eco3_views compact_views metal_fix_trial own_checks eco1_checks \
+	eco2_checks eco3_checks compact_checks signoff eco1_signoff eco2_signoff eco3_signoff compact_signoff \
+	metal_fix_signoff correlation eco1_equivalence eco1_correlation eco2_equivalence eco2_correlation \
+	eco3_equivalence eco3_correlation compact_equivalence compact_correlation
+SIGNOFF_RUNS := compact_signoff:jtp_compact signoff:jtp eco1_signoff:jtp_eco1 eco2_signoff:jtp_eco2 eco3_signoff:jtp_eco3
 
-signoff: gds eco1 eco2 eco3
+# Sign-off runs at a time: the cores left beside the own checks' simulations, and the memory, at about 7 GB a run
+CHECK_THREADS ?= 4
+SIGNOFF_RUN_GB ?= 7
+SIGNOFF_SLOTS ?= $(shell cores=$$(nproc); memory=$$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo); \
+	by_cores=$$(( (cores - $(CHECK_THREADS)) / $(SIGNOFF_CORES) )); by_memory=$$(( memory / $(SIGNOFF_RUN_GB) )); \
+	slots=$$(( by_cores < by_memory ? by_cores : by_memory )); echo $$(( slots < 1 ? 1 : slots )))
+
+signoff: gds eco1 eco2 eco3 compact
 	rm -f $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
 	$(MAKE) --no-print-directory views; echo $$? > $(FINAL_DIR)/views.status
 	$(MAKE) --no-print-directory eco1-views; echo $$? > $(FINAL_DIR)/eco1_views.status
 	$(MAKE) --no-print-directory eco2-views; echo $$? > $(FINAL_DIR)/eco2_views.status
 	$(MAKE) --no-print-directory eco3-views; echo $$? > $(FINAL_DIR)/eco3_views.status
+	$(MAKE) --no-print-directory compact-views; echo $$? > $(FINAL_DIR)/compact_views.status
 	$(MAKE) --no-print-directory metal-fix-trial; echo $$? > $(FINAL_DIR)/metal_fix_trial.status
-	for run in $(SIGNOFF_RUNS); do \
-		step=$${run%%:*}; name=$${run#*:}; \
+	@echo "signoff: $(words $(SIGNOFF_RUNS)) sign-off runs, at most $(SIGNOFF_SLOTS) at a time at $(SIGNOFF_CORES) threads each"
+	{ for run in $(SIGNOFF_RUNS); do \
+		while [ "$$(jobs -r | wc -l)" -ge $(SIGNOFF_SLOTS) ]; do sleep 20; done; \
+		step=$${run%%:*}; name=$${run#*:}; echo "signoff: $$(date +%T) starting $$name"; \
 		{ $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(FINAL_DIR)/$$step.log 2>&1; \
 			echo $$? > $(FINAL_DIR)/$$step.status; } & \
-	done
+	done; wait; } &
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(FINAL_DIR)/own_checks.status
 	$(MAKE) --no-print-directory eco1-checks; echo $$? > $(FINAL_DIR)/eco1_checks.status
 	$(MAKE) --no-print-directory eco2-checks; echo $$? > $(FINAL_DIR)/eco2_checks.status
 	$(MAKE) -k --no-print-directory eco3-checks eco3-checks-bad; echo $$? > $(FINAL_DIR)/eco3_checks.status
+	$(MAKE) -k --no-print-directory compact-checks compact-checks-bad; echo $$? > $(FINAL_DIR)/compact_checks.status
 	@for run in $(SIGNOFF_RUNS); do \
 		step=$${run%%:*}; \
 		while [ ! -s $(FINAL_DIR)/$$step.status ]; do sleep 20; done; \
@@ -237,8 +255,10 @@ signoff: gds eco1 eco2 eco3
 	$(MAKE) --no-print-directory eco2-correlation; echo $$? > $(FINAL_DIR)/eco2_correlation.status
 	$(MAKE) --no-print-directory eco3-equivalence; echo $$? > $(FINAL_DIR)/eco3_equivalence.status
 	$(MAKE) --no-print-directory eco3-correlation; echo $$? > $(FINAL_DIR)/eco3_correlation.status
+	$(MAKE) --no-print-directory compact-equivalence; echo $$? > $(FINAL_DIR)/compact_equivalence.status
+	$(MAKE) --no-print-directory compact-correlation; echo $$? > $(FINAL_DIR)/compact_correlation.status
 	@for step in $(SIGNOFF_STEPS); do echo "$$step exit $$(cat $(FINAL_DIR)/$$step.status)"; done
-	@test "$$(cat $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS))) | tr -d '\n')" = 000000000000000000000
+	@! grep -qv '^0$$' $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
 
 FORCE:
 
@@ -688,4 +708,14 @@ eco3-picture: doc/eco3_layout.png
 
 # Release 2.0: the compact derivative, level jtp_compact
 include flow/compact/flow.mk
+include flow/compact/checks.mk
 include tools/compact.mk
+
+# The kit's extra DRC rules, once on the release 1.3 GDS and once on the release 2.0 GDS, as for release 1.2
+# The layouts are no prerequisites, so that the run never sets off a rebuild of a released layout.
+.PHONY: eco3-extra-drc compact-extra-drc
+eco3-extra-drc compact-extra-drc: %-extra-drc:
+	test -f build/$*/final/jtp.gds
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/jtp_$*.toml > build/$*/extra_drc.toml
+	grep -qx 'extra_rules = true' build/$*/extra_drc.toml
+	$(SIGNOFF) run build/$*/extra_drc.toml --only drc --out build/signoff_$*_extra_drc
