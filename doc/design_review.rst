@@ -755,3 +755,91 @@ The review found these sound: a GAIN read in the ready cycle, a clear in the cyc
 late slots (both become ready, so both replace GAIN), rst_n alone, reg_rst_n alone, the bit positions and
 what releases 1.0 to 1.2 read there, the chain lengths, gating and idle power, the clock domains and the
 setup cost of one spare hop.
+
+Release 2.0 review
+------------------
+
+The review of the compact derivative read the requirements, the plan of release 2.0 and its draft limits
+against the released design. Its cases were checked against the spare stage, the floorplan check, the
+stage stamps and the sign-off command's lock check, and the plan was fixed before the derivative was
+built. Rows 11.6 and 11.7 were noted beside the table, and row 11.8 was found while the derivative was
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11.1
+     - The spare groups cannot be built before the clock tree: release 1.2's stage takes the group's
+       clock buffer from the flops' leaf drivers and its delay cell from hold repair's cells, and after
+       detailed placement neither exists, so it stops, and the clock-leaf report finds no leaf.
+     - high
+     - The two masters are settings of the level (sg13g2_buf_2, sg13g2_dlygate4sd3_1). The clock-leaf
+       report is written after the clock tree, and a report after the final stage compares both masters
+       with the layout. CI's spare rules read the placed database.
+     - Run 28: 41 groups placed after detailed placement, ``spare_masters.txt`` reads ``same`` for both,
+       and every group has a clk leaf with room within 87.3 um. ``make compact-floorplan-ci`` in CI.
+   * - 11.2
+     - A setting of the derivative breaks releases 1.0 to 1.3 or escapes the stamps: written into
+       ``flow/settings.tcl`` it changes every stamp of those releases, and passed through the environment
+       it leaves a stale floorplan.
+     - medium
+     - The level's settings stand in ``flow/compact/settings.tcl``, which ``flow/level_stage.tcl`` sources
+       right after ``flow/settings.tcl`` and every stamp of the level hashes. The floorplan check takes its
+       target from it. ``flow/settings.tcl``, ``flow/layer_rc.tcl`` and the stage scripts are unchanged.
+     - The fresh-clone run of release 2.0: releases 1.0 to 1.3 rebuilt byte for byte and their floorplan
+       checks passing at 53%.
+   * - 11.3
+     - The own checks of release 1.0 fail on the derivative: its idle-power check runs release 1.0's
+       testbench, which stops on REVISION 1, and its floorplan check wants 52 to 54%.
+     - medium
+     - The derivative's checks take their release 1.3 form with the level's targets (``make
+       compact-checks``), and the floorplan check fails release 1.3's layout at the level's target.
+     - ``make compact-checks`` and ``make compact-checks-bad`` in ``make signoff``.
+   * - 11.4
+     - The capacitance correlation will miss as on every release, and a refit of the layer table would
+       leave the stage margins stale.
+     - medium
+     - Listed for the derivative in ``signoff/pending`` from its first run, and the README says that the
+       derivative is not signed off at that target. The slack correlation passes on the derivative with the
+       table and margins of releases 1.0 to 1.3, so neither was fitted again.
+     - ``make compact-correlation`` and the pending row.
+   * - 11.5
+     - ``make signoff`` oversubscribes the machine: four sign-offs at three threads, a fifth and the own
+       checks' simulations come to about 18 threads on 15 cores and 41 GB of 47 GB.
+     - medium
+     - ``make signoff`` starts each sign-off when a slot is free, with the slots set by the cores left
+       beside the own checks and by the memory at about 7 GB a run (three at a time on this machine).
+     - The fresh-clone run's start lines of each sign-off.
+   * - 11.6
+     - A second list of open items would stop every configuration, since every row of the project's list
+       must match a locked one.
+     - low
+     - ``signoff/pending`` stays the only list, and the project adds no list of its own beside the locked
+       one, which allows any row.
+     - The lock check of every sign-off run.
+   * - 11.7
+     - The views of releases 1.x and 2.0 carry one cell name with different abstracts.
+     - low
+     - The integration notes give release 2.0's outline, pins and straps, and tell you never to put the two
+       sets in one library.
+     - *Integration notes*, "Release 2.0".
+   * - 11.8
+     - The pin placer orders every edge afresh for another outline, so the derivative's floorplan changed
+       the order of 388 of the 403 signal pins, and one pin shape reached 0.08 um into a halo.
+     - medium
+     - A pin stage deals the floorplan's own pin shapes out in release 1.3's order, after moving any shape
+       out of a halo by whole track pairs.
+     - ``make compact-pin-order-check`` on the layout, and ``make compact-pin-order-bad`` on the floorplan
+       before the pin stage.
+
+The review found these sound: the outline at 65% (a core of about 2,161 x 1,538 um, a die of about
+3.40 mm2), the draft limits equal to those of ``jtp`` but for the outline, the middle column of about
+572 um and the east and west free heights, the response channel and factor band at release 1.0's share,
+about 52% row density against a placement density of 0.60, chains of 969, 969 and six of 968, and
+equivalence with release 1.3's RTL.

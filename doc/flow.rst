@@ -656,8 +656,10 @@ alone would give the chip other pin orders than release 1.3. ``make compact-pins
 the right windows, and deals them out again along each edge in the order of
 ``flow/compact/pin_order.txt``. That file is written by ``scripts/pin_order.py`` from release 1.3's final
 DEF and committed; ``make compact-pin-order`` writes it again. The stage stops when an edge holds other
-pins than the file names or pins of several layers or sizes. Run 27 moved 388 of the 403 signal pins, and
-its log lists the scan pins from west to east.
+pins than the file names or pins of several layers or sizes. Before it deals the shapes out, it moves any
+shape that reaches into a macro's halo inward by two tracks at a time, past the other pins, since the pin
+placer may put a pin's centre on a window's edge. Run 28 moved two shapes out of halos and 393 of the 403
+signal pins to another slot, and its log lists the scan pins from west to east.
 
 Spare stage
 -----------
@@ -682,12 +684,12 @@ the supplies with ``global_connect``, checks them and marks the spares dont_touc
 
 ``reports/groups.txt`` gives one group a line (number, name, target place, centre of its cells, cell
 count and the farthest cell's distance from the target), and the later reports read the centres from it.
-``reports/changes.txt`` counts the cells of each master and gives the worst distances. Run 27 ended
+``reports/changes.txt`` counts the cells of each master and gives the worst distances. Run 28 ended
 with::
 
     eco2: 41 groups (6 beside blocks, 8 in gaps)
     spares: 902 spare cells in 41 groups, 1476 inputs on 205 tie cells
-    spares: worst distance from a row point to the centre of its nearest group 193.1 um, at 805.0 13.2
+    spares: worst distance from a row point to the centre of its nearest group 193.4 um, at 805.0 13.2
 
 Spare reports
 -------------

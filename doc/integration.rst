@@ -541,7 +541,7 @@ Release 2.0 is the compact derivative of the block. It has the function, registe
 1.3, and INFO.REVISION still reads 1, so software written for release 1.3 runs on it unchanged. The
 layout is new on every layer, on a smaller die, and nothing of the placement, clock tree, routing or
 spare groups of releases 1.0 to 1.3 is kept. *jtp joint-transmission precoder: specification*, "Compact
-derivative", derives its outline. The figures below come from run 27, the first full layout of release 2.0. Its timing, power and IR drop are not measured yet, so the figures of runs 18 and 19 in
+derivative", derives its outline. The figures below come from run 28, the layout of release 2.0 that is released. Its timing, power and IR drop are not measured yet, so the figures of runs 18 and 19 in
 the sections above do not apply to it.
 
 The die runs from (0.08, 1.34) to (2181.52, 1559.80) um in the block's coordinates, 2181.44 x 1558.46 um,
@@ -552,7 +552,7 @@ again in the channels of the memories that they write and the scan pairs in chai
 at the east end of the north pins. Only their places are new, since the channels and the middle column
 are shorter. Route the chip to the abstract of the release that you place.
 
-.. list-table:: Pins of run 27
+.. list-table:: Pins of run 28
    :header-rows: 1
    :widths: 8 8 40 22 22
 
@@ -564,8 +564,8 @@ are shorter. Route the chip to the abstract of the release that you place.
    * - West
      - Metal3
      - ``est_*`` (67 pins), in the estimate channel
-     - y 1268.48 to 1325.60
-     - 0.84, one gap of 2.52
+     - y 1269.32 to 1325.60
+     - 0.84 to 1.68
    * - West
      - Metal3
      - ``sym_*`` (35 pins), in the symbol channel
@@ -574,8 +574,8 @@ are shorter. Route the chip to the abstract of the release that you place.
    * - East
      - Metal3
      - ``chip_*``, ``fe_*`` (196 pins)
-     - y 365.48 to 632.60
-     - 0.84 to 8.40
+     - y 365.48 to 631.76
+     - 0.84 to 7.56
    * - North
      - Metal2
      - ``reg_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` (89 pins)
@@ -604,7 +604,7 @@ VDD         4.0         75.6        28     64.78 to 68.78 (centre 66.78)        
 VDD and VSS alternate 37.8 um apart, with a VSS strap westmost and eastmost. Release 1.3 has 31 VDD and
 32 VSS straps on the same grid. The Metal5 and Metal1 layers of the grid are those of release 1.3.
 
-The scan chains of run 26 (``build/compact/place/chains.txt``) hold all 7,746 flops. The spare flops are
+The scan chains of run 28 (``build/compact/place/chains.txt``) hold all 7,746 flops. The spare flops are
 not on any chain. Make scan patterns from the netlist and chain order of release 2.0, since neither
 matches release 1.3.
 

@@ -1003,8 +1003,8 @@ the floorplan, counted as above, and the die area must not exceed 3,425,000 um2.
 the one that builds releases 1.0 to 1.3, and the settings of the level stand in
 ``flow/compact/settings.tcl``, which each stage of the level reads right after ``flow/settings.tcl``.
 
-The figures below come from run 27, the first full layout of the derivative, whose floorplan equals that of
-run 26, its first placement. The column of
+The figures below come from run 28, the layout of the derivative that is released, whose floorplan equals
+that of run 26, its first placement. The column of
 release 1.3 is the floorplan and placement of run 18, which releases 1.1 to 1.3 keep, with the spare
 groups of release 1.2 (run 22).
 
@@ -1024,7 +1024,7 @@ factor band takes the other 234.24 um. The west column keeps its estimate and sy
 which leaves 1538.46 - 820.24 = 718.22 um between u_est1 and u_sym0.
 
 =====================================  =================================  =================================
-Quantity                               Release 1.3 (run 18)               Release 2.0 (run 27)
+Quantity                               Release 1.3 (run 18)               Release 2.0 (run 28)
 =====================================  =================================  =================================
 Utilization target                     53%                                65%
 Macro area (7 SRAMs)                   1,278,404 um2                      1,278,404 um2
@@ -1035,7 +1035,7 @@ Rows and sites                         450 rows of 4986 sites             407 ro
 Die                                    2413.28 x 1721.00 um (1.402 : 1)   2181.44 x 1558.46 um (1.400 : 1)
 Die area                               4,153,255 um2                      3,399,687 um2
 Utilization at the floorplan           53.00%                             65.00%
-Utilization after placement            54.28%                             66.58%
+Utilization after placement            54.28%                             66.60%
 Middle column                          804.32 um                          572.48 um
 West column, between the pairs         880.76 um                          718.22 um
 East column, free height               691.62 um                          529.08 um
@@ -1045,7 +1045,7 @@ Estimate and symbol channels           100 um each                        100 um
 =====================================  =================================  =================================
 
 Utilization after placement counts the macros and every placed cell, tie cells and repair buffers
-included, against the core area (2,209,870 um2 in run 18 and 2,214,112 um2 in run 27). Every macro keeps
+included, against the core area (2,209,870 um2 in run 18 and 2,214,569 um2 in run 28). Every macro keeps
 its column, orientation and pin edge. The lower pair of the west column keeps its places, since it is
 placed up from the core's bottom edge, and every other macro moves with the core's top or east edge.
 
@@ -1063,7 +1063,8 @@ u_resp1   MX           1618.88, 11.34              1387.04, 11.34
 
 The pins stand on the same edges, layers and channels and in the same order as in release 1.3. A pin stage
 after the floorplan deals the floorplan's own pin shapes out again in release 1.3's order, since the pin
-placer orders every edge afresh for another outline. The windows are
+placer orders every edge afresh for another outline, and first moves any shape that reaches into a macro's
+halo inward by two tracks at a time (est_ready by 3.36 um and fe_slot_strobe by 1.68 um in run 28). The windows are
 y 1268.46 to 1348.46 um for ``est_*``, y 140.12 to 220.12 um for ``sym_*``, y 357.80 to 632.64 um for the
 east pins and x 804.56 to 1377.04 um on the north edge.
 
@@ -1089,7 +1090,7 @@ East column, response channel   795 x 272           3 x 1         190 um
 East column, factor band        795 x 212           3 x 1         170 um
 ==============================  ==================  ============  ====================
 
-Six of the 33 grid nodes moved beside the often-changed blocks, by 31.1 to 117.3 um. That left eight row
+Six of the 33 grid nodes moved beside the often-changed blocks, by 41.1 to 121.1 um. That left eight row
 points beyond 195 um, up to 303 um at the north-east corner of the middle column, all in regions where a
 node had moved, and a group was added at each.
 
@@ -1100,13 +1101,13 @@ Grid nodes, moved beside blocks, added                 45, 6, 4            33, 6
 Groups                                                 49                  41
 Cells (logic and tie)                                  1,078 (833, 245)    902 (697, 205)
 Cell area, share of the row area                       15,470 um2, 0.58%   12,944 um2, 0.67%
-Worst distance from a row point to its nearest group   195.4 um            193.1 um
-The same along the axes                                276.2 um            272.6 um
+Worst distance from a row point to its nearest group   195.4 um            193.4 um
+The same along the axes                                276.2 um            273.0 um
 =====================================================  ==================  ==================
 
-Each spare cell of run 27 landed within 27.4 um of its group's place, and the worst row point lies at the
+Each spare cell of run 28 landed within 28.1 um of its group's place, and the worst row point lies at the
 south-west corner of the middle column (805.0, 13.2 um). The spare flops stay out of the scan chains. The
-eight chains of run 27 hold 969, 969 and six times 968 flops (7,746 in all) and have three lockup
+eight chains of run 28 hold 969, 969 and six times 968 flops (7,746 in all) and have three lockup
 latches.
 
 Flow bring-up
