@@ -195,13 +195,17 @@ ci:
 	$(SIGNOFF) run signoff/jtp_eco2.toml --only lock,design -j 4 --out build/signoff_ci_eco2
 	$(MAKE) eco3-sources
 	$(SIGNOFF) validate signoff/jtp_eco3.toml
+	$(SIGNOFF) validate signoff/jtp_compact.toml
+	rm -f build/signoff_ci_compact.status
+	{ $(SIGNOFF) run signoff/jtp_compact.toml --only lock,design,bench -j 4 --out build/signoff_ci_compact \
+		> build/signoff_ci_compact.log 2>&1; echo $$? > build/signoff_ci_compact.status; } &
 	$(SIGNOFF) run signoff/jtp_eco3.toml --only lock,design,bench -j 4 --out build/signoff_ci_eco3
 	$(MAKE) compact-spares
 	$(MAKE) compact-floorplan-ci
 	$(MAKE) compact-equivalence-placed
-	$(SIGNOFF) validate signoff/jtp_compact.toml
 	$(SIGNOFF) run signoff/jtp_compact.toml --early $(COMPACT_SPARE_DIR)/jtp_placed.def
-	$(SIGNOFF) run signoff/jtp_compact.toml --only lock,design,bench -j 4 --out build/signoff_ci_compact
+	while [ ! -s build/signoff_ci_compact.status ]; do sleep 10; done; cat build/signoff_ci_compact.log; \
+		test "$$(cat build/signoff_ci_compact.status)" = 0
 
 # Whole sign-off from the sources
 # Build every view of the four releases and the derivative, start the five sign-off runs in the background as the

@@ -10,7 +10,7 @@ COMPACT_RC_DIR ?= $(COMPACT_DIR)/rc
 # The spare stage of run 27 placed 41 groups: 33 grid nodes, 6 of them moved beside blocks, and 8 groups in gaps.
 COMPACT_SPARE_GROUPS ?= 41
 COMPACT_SPARE_RADIUS ?= 200
-# Without group g39, which the spare stage added in a gap, a row point of the placement lies 203.1 um from the nearest
+# Without group g39, which the spare stage added in a gap, a row point of the layout lies 204.7 um from the nearest
 # group.
 COMPACT_DROP_GROUP ?= g39
 compact_floorplan_flags = --level-settings=$(COMPACT_SETTINGS) --spare-groups=$(COMPACT_SPARE_GROUPS) \
