@@ -541,8 +541,22 @@ Release 2.0 is the compact derivative of the block. It has the function, registe
 1.3, and INFO.REVISION still reads 1, so software written for release 1.3 runs on it unchanged. The
 layout is new on every layer, on a smaller die, and nothing of the placement, clock tree, routing or
 spare groups of releases 1.0 to 1.3 is kept. *jtp joint-transmission precoder: specification*, "Compact
-derivative", derives its outline. The figures below come from run 28, the layout of release 2.0 that is released. Its timing, power and IR drop are not measured yet, so the figures of runs 18 and 19 in
-the sections above do not apply to it.
+derivative", derives its outline. The figures below come from run 28, the layout of release 2.0 that is
+released, and the figures of runs 18 and 19 in the sections above do not apply to it.
+
+=============================================  ==============================================
+Figure (run 28)                                Release 2.0
+=============================================  ==============================================
+Setup / hold slack, sign-off                   +1.166 / +0.079 ns over both modes and corners
+Clock latency over every clk sink, slow        1.569 to 2.041 ns (skew 0.472 ns)
+Clock latency over every clk sink, fast        skew 0.240 ns, latest 0.973 ns
+Port skew of clk, slow corner                  0.162 ns over 502 port registers
+Power, typical corner, workload                19.98 mW
+Static IR drop                                 0.035% on VDD, 0.034% on VSS
+=============================================  ==============================================
+
+The worst setup path runs from sym_valid to the symbol intake's write data, so give the symbol stream the
+input budget of the port table with no less margin than for release 1.3.
 
 The die runs from (0.08, 1.34) to (2181.52, 1559.80) um in the block's coordinates, 2181.44 x 1558.46 um,
 and the core from (10.08, 11.34) to (2171.52, 1549.80) um, 2161.44 x 1538.46 um.

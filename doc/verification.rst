@@ -679,3 +679,31 @@ Generator                    Bad input                                    Expect
 
 ``make eco3-checks-bad`` also runs the two bad layouts of release 1.2, the digest check on a layout with
 one filler moved, and ``make eco3-lost-bad``.
+
+Release 2.0
+-----------
+
+Release 2.0, the compact derivative, has release 1.3's RTL, model and testbench, so its sign-off
+(``jtp_compact``) runs the same testbench runs, coverage and mutants on ``build/eco3/src``, and its
+gate-level runs on the derivative's synthesized and layout netlists. ``make compact-equivalence-placed``
+(in CI) and ``make compact-equivalence`` prove the placed and the layout netlists equal to release 1.3's
+RTL.
+
+Own checks on the derivative's layout run with ``make compact-checks`` on copies of the layout, in their
+release 1.3 form: the four-state check after reset on the synthesized and layout netlists, scan shift on
+the layout netlist, chain lengths of 969, 969 and six of 968, the gating ratio, the idle power ratio with
+release 1.3's testbench and RTL, the floorplan and scan targets at the level's utilization of 65% with the
+spare rules (41 groups, 200 um), the pin order of release 1.3 on every edge, and clock insertion and skew.
+The 82 spare flops are printed as left out of the gating ratio and the clock check. ``make
+compact-checks-bad`` must pass before you rely on them:
+
+=================================  ===========================================  ===================================
+Check                              Bad input                                    Expected failure
+=================================  ===========================================  ===================================
+``compact-floorplan-bad``          release 1.3's layout, floorplanned at 53%    ``utilization at the floorplan``
+``compact-floorplan-spares-bad``   a spare input off its tie, group g39 gone    ``spare ties``; ``spare groups``,
+                                                                                ``spare distance``
+``compact-pin-order-bad``          the floorplan before the pin stage           ``pin_order: FAIL``
+=================================  ===========================================  ===================================
+
+CI runs the floorplan check with the spare rules on the placed database (``make compact-floorplan-ci``).
