@@ -262,7 +262,7 @@ signoff: gds eco1 eco2 eco3 compact
 	$(MAKE) --no-print-directory compact-equivalence; echo $$? > $(FINAL_DIR)/compact_equivalence.status
 	$(MAKE) --no-print-directory compact-correlation; echo $$? > $(FINAL_DIR)/compact_correlation.status
 	@for step in $(SIGNOFF_STEPS); do echo "$$step exit $$(cat $(FINAL_DIR)/$$step.status)"; done
-	@! grep -qv '^0$$' $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
+	@for step in $(SIGNOFF_STEPS); do test "$$(cat $(FINAL_DIR)/$$step.status 2>/dev/null)" = 0 || exit 1; done
 
 FORCE:
 
