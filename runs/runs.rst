@@ -39,6 +39,10 @@ Run  Netlist          Reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow   
 23   49,284 / 7,744   GDS (ECO)     +1.448     0          +0.070     -                0      2,283,760 (56%)       16_release_1_2
 24   49,221 / 7,746   GDS (fix)     +1.448     0          +0.070     -                0      2,283,760 (56%)       17_release_1_3
 25   49,221 / 7,746   GDS (fix)     +1.448     0          +0.070     -                0      2,283,760 (56%)       17_release_1_3
+26   49,221 / 7,746   GDS           +1.006     0          +0.085     0 / --           0      2,283,074 (69%)       18_release_2_0
+27   49,221 / 7,746   GDS           +1.412     0          +0.068     0 / --           0      --                    18_release_2_0
+28   49,221 / 7,746   GDS           +1.166     0          +0.079     0 / 2            0      2,279,697 (69%)       18_release_2_0
+29   49,221 / 7,746   GDS           +1.166     0          +0.079     0 / 2            0      2,279,697 (69%)       18_release_2_0
 ===  ===============  ============  =========  =========  =========  ===============  =====  ====================  ==========================
 
 Runs 1 to 3 started from one placement. Run 1's log was overwritten by a
@@ -74,6 +78,13 @@ clone, with slacks from the sign-off of ``jtp_eco2``.
 Runs 24 and 25 are release 1.3, STATUS.LOST and INFO.REVISION made from spare cells of run 23 in the metal
 and via layers alone. Their netlist is the resynthesized release 1.3 RTL and its flops. Run 24 is the
 working build and run 25 the release run from a fresh clone.
+
+Runs 26 to 29 are release 2.0, the compact derivative: release 1.3's netlist on a new outline at 65%
+utilization, built on every layer. Run 26 is the first placement, taken to GDS with the pin placer's own
+pin order, and its slacks are the flow's own, since its sign-off was stopped. Run 27 put the pins in
+release 1.3's order, and run 28 moved two pin shapes out of the macros' halos. The slacks of runs 27 to 29
+are from the sign-off of ``jtp_compact``, and run 27's area was not kept. Run 28 is the working build and
+run 29 the release run from a fresh clone.
 
 Run 10 is run 9's flow on the RTL as it stood after the sign-off of run 9
 (``rtl/jtp_solve.v`` and ``rtl/jtp_spreader.v`` had changed). Its only

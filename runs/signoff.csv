@@ -19,6 +19,26 @@ jtp,slot_lane_cycles,63672
 jtp,synth_cells,48901
 jtp,timed_endpoints,44374
 jtp,wire_length_um,3.3164e+06
+jtp_compact,bench_idle_end_ns,199967
+jtp_compact,bench_idle_start_ns,3967
+jtp_compact,bench_lanes,2
+jtp_compact,bench_load_end_ns,2.70409e+06
+jtp_compact,bench_load_start_ns,679010
+jtp_compact,bench_slot_cycles,31836
+jtp_compact,cell_area_um2,1.00129e+06
+jtp_compact,core_area_um2,3.32529e+06
+jtp_compact,die_area_um2,3.39969e+06
+jtp_compact,excepted_endpoints,186
+jtp_compact,exceptions,12
+jtp_compact,hold_slack_ns,0.079485
+jtp_compact,max_delays_ns,9.76562
+jtp_compact,period_ns,9.76562
+jtp_compact,power_mw,19.9816
+jtp_compact,setup_slack_ns,1.16618
+jtp_compact,slot_lane_cycles,63672
+jtp_compact,synth_cells,49221
+jtp_compact,timed_endpoints,44512
+jtp_compact,wire_length_um,3.48023e+06
 jtp_eco1,bench_idle_end_ns,199967
 jtp_eco1,bench_idle_start_ns,3967
 jtp_eco1,bench_lanes,2
