@@ -110,7 +110,7 @@ on them, reads both release 1.2 configurations, runs the lock and design checks 
 release 1.3 patches (`make eco3-sources`) and runs the lock, design and testbench checks of `jtp_eco3` and
 `jtp_compact`. Last it takes the derivative through its floorplan, pin, placement and spare stages, checks
 its floorplan, scan and spare targets on the placed database, proves its placed netlist equal to release
-1.3's RTL and runs the early constraint checks on it (19 min 55 s on a clean clone of commit 120dbcc, with an empty home folder, while run 29 ran beside it). `make signoff` rebuilds
+1.3's RTL and runs the early constraint checks on it (21 min 47 s on a clean clone of commit 5f7c449 with an empty home folder, and 19 min 55 s on commit 120dbcc while run 29 ran beside it, against an aim of 20 minutes). `make signoff` rebuilds
 every stage of release 1.0 from a clean checkout to GDS, the routed ECO stage included, applies the release
 1.1 ECO (`make eco1`), the release 1.2 ECO (`make eco2`) and the release 1.3 fix (`make eco3`), builds the
 derivative (`make compact`), writes the hand-off views of each release and runs the metal-only trial. It
