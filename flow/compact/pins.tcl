@@ -79,7 +79,7 @@ dict for {edge edge_slots} $slots {
                 set new_high [expr {$high + $offset}]
                 set clear [expr {$new_high <= $block_low || $new_low >= $block_high}]
                 if {$clear && [expr {$along + $offset}] ni $taken} break
-                if {abs($offset) > 100 * $step} { error "pins: no free slot near [$block findBTerm $name] on the $edge edge" }
+                if {abs($offset) > 100 * $step} { error "pins: no free slot near pin $name on the $edge edge" }
             }
             puts [format "pins: %s slot of %s moved by %.2f um, out of a halo" $edge $name [expr {$offset / double($dbu)}]]
             set taken [lreplace $taken [lsearch $taken $along] [lsearch $taken $along] [expr {$along + $offset}]]
