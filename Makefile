@@ -715,6 +715,11 @@ include flow/compact/flow.mk
 include flow/compact/checks.mk
 include tools/compact.mk
 
+# Release 2.1: power recovery on the compact derivative, level jtp_low_power
+include eco/low_power.mk
+include tools/low_power.mk
+include flow/low_power/flow.mk
+
 # The kit's extra DRC rules, once on the release 1.3 GDS and once on the release 2.0 GDS, as for release 1.2
 # The layouts are no prerequisites, so that the run never sets off a rebuild of a released layout.
 .PHONY: eco3-extra-drc compact-extra-drc

@@ -45,6 +45,10 @@ set c [expr {$margin2 * $margin2 - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set core_height [expr {round(($die_height - $margin2) / $row_height) * $row_height}]
 set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+# Take the core as given where a level holds the outline of an earlier release
+if {[info exists fixed_core_size]} {
+    lassign $fixed_core_size core_width core_height
+}
 set die_width [expr {$core_width + $margin2}]
 set die_height [expr {$core_height + $margin2}]
 

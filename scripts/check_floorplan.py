@@ -317,9 +317,10 @@ def main():
     parser.add_argument("--placed", default="build/place/jtp_placed.def")
     parser.add_argument("--chains", default="build/place/chains.txt")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--level-settings",
+    parser.add_argument("--level-settings", action="append", default=[],
                         help="settings of a derived level, read after --settings, whose values replace the base ones and "
-                             "whose target_utilization becomes the utilization target")
+                             "whose target_utilization becomes the utilization target; given again, each file replaces "
+                             "the values of the one before, and a fixed_core_size replaces the utilization target")
     parser.add_argument("--tech", default=os.path.join(os.environ.get("TECH_DIR", "build/tech"), "tech.tcl"))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef"))
     parser.add_argument("--spare-groups", type=int, help="number of spare cell groups, which turns the spare rules on")
@@ -346,15 +347,26 @@ def main():
         placed = read_def(args.placed)
         settings = read_settings(args.settings)
         target = UTILIZATION
+        level = {}
+        for path in args.level_settings:
+            print(f"check_floorplan: reading {path}", flush=True)
+            level.update(read_settings(path))
+        level_files = " and ".join(args.level_settings)
+        fixed_core = None
         if args.level_settings:
-            print(f"check_floorplan: reading {args.level_settings}", flush=True)
-            level = read_settings(args.level_settings)
             try:
                 target = float(level["target_utilization"])
             except KeyError:
-                raise InputError(f"{args.level_settings} sets no target_utilization")
+                raise InputError(f"{level_files} set no target_utilization")
             except ValueError:
-                raise InputError(f"{args.level_settings} sets target_utilization to '{level['target_utilization']}'")
+                raise InputError(f"{level_files} set target_utilization to '{level['target_utilization']}'")
+            if "fixed_core_size" in level:
+                try:
+                    fixed_core = [float(value) for value in level["fixed_core_size"].split()]
+                except ValueError:
+                    fixed_core = []
+                if len(fixed_core) != 2:
+                    raise InputError(f"{level_files} set fixed_core_size to '{level['fixed_core_size']}'")
             settings.update(level)
         tech = read_settings(args.tech)
         chain_text = read_text(args.chains)
@@ -390,7 +402,7 @@ def main():
             return None
     if args.level_settings:
         report.item(number("target_utilization") == target, "settings utilization",
-                    f"target_utilization {settings.get('target_utilization')} in {args.level_settings}, level target {target:g}")
+                    f"target_utilization {settings.get('target_utilization')} in {level_files}, level target {target:g}")
     else:
         report.item(number("target_utilization") == UTILIZATION, "settings utilization",
                     f"target_utilization {settings.get('target_utilization')}")
@@ -423,9 +435,18 @@ def main():
                for entry in floorplan["components"].values())
     utilization = used / core_area
     low, high = round(target - UTILIZATION_TOLERANCE, 6), round(target + UTILIZATION_TOLERANCE, 6)
-    source = f" from {args.level_settings}" if args.level_settings else ""
-    report.item(low <= utilization <= high, "utilization at the floorplan",
-                f"{100 * utilization:.2f}% of {core_area:.0f} um2 (target {100 * target:g} +- {100 * UTILIZATION_TOLERANCE:g}%{source})")
+    source = f" from {level_files}" if args.level_settings else ""
+    if fixed_core:
+        # A level that holds an earlier outline is judged by its core, and its utilization is what its netlist gives
+        core_width, core_height = core[2] - core[0], core[3] - core[1]
+        good = abs(core_width - fixed_core[0]) < 0.005 and abs(core_height - fixed_core[1]) < 0.005
+        report.item(good, "core size", f"core {core_width:.2f} x {core_height:.2f} um, fixed at "
+                    f"{fixed_core[0]:.2f} x {fixed_core[1]:.2f} um{source}")
+        print(f"INFO  utilization at the floorplan: {100 * utilization:.2f}% of {core_area:.0f} um2, against "
+              f"{100 * target:g}% for the outline's own release")
+    else:
+        report.item(low <= utilization <= high, "utilization at the floorplan",
+                    f"{100 * utilization:.2f}% of {core_area:.0f} um2 (target {100 * target:g} +- {100 * UTILIZATION_TOLERANCE:g}%{source})")
     placed_used = sum(masters[entry["master"]]["width"] * masters[entry["master"]]["height"]
                       for entry in placed["components"].values())
     print(f"INFO  utilization after placement: {100 * placed_used / core_area:.2f}%")
