@@ -719,6 +719,7 @@ include tools/compact.mk
 include eco/low_power.mk
 include tools/low_power.mk
 include flow/low_power/flow.mk
+include tools/activity.mk
 
 # The kit's extra DRC rules, once on the release 1.3 GDS and once on the release 2.0 GDS, as for release 1.2
 # The layouts are no prerequisites, so that the run never sets off a rebuild of a released layout.
