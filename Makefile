@@ -179,8 +179,16 @@ early: $(PLACE_DIR)/jtp_placed.def
 	$(SIGNOFF) run signoff/jtp.toml --early $(PLACE_DIR)/jtp_placed.def
 
 # Continuous integration
+# Release 2.1's RTL is the one that changes, so its coverage and mutants run here, in the background beside the layout
+# steps. Release 1.0's coverage and mutants, and release 2.0's placement and its checks, judge sources and layouts
+# that no longer change: they left CI to keep it within 20 minutes, and run in make signoff's full sign-offs.
 ci:
-	$(SIGNOFF) run signoff/jtp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
+	$(MAKE) low-power-sources
+	rm -f build/signoff_ci_low_power.status
+	{ $(SIGNOFF) run signoff/jtp_low_power.toml --only lock,design,bench,coverage,mutants -j 4 \
+		--out build/signoff_ci_low_power > build/signoff_ci_low_power.log 2>&1; \
+		echo $$? > build/signoff_ci_low_power.status; } &
+	$(SIGNOFF) run signoff/jtp.toml --only lock,design,bench -j 4 --out build/signoff_ci
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place
@@ -188,35 +196,34 @@ ci:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) equivalence
 	$(MAKE) early
-	$(MAKE) eco1-sources
 	$(SIGNOFF) run signoff/jtp_eco1.toml --only lock,design,bench -j 4 --out build/signoff_ci_eco1
 	$(SIGNOFF) validate signoff/jtp_eco2.toml
 	$(SIGNOFF) validate signoff/jtp_metal_fix_trial.toml
 	$(SIGNOFF) run signoff/jtp_eco2.toml --only lock,design -j 4 --out build/signoff_ci_eco2
-	$(MAKE) eco3-sources
 	$(SIGNOFF) validate signoff/jtp_eco3.toml
 	$(SIGNOFF) validate signoff/jtp_compact.toml
-	rm -f build/signoff_ci_compact.status
-	{ $(SIGNOFF) run signoff/jtp_compact.toml --only lock,design,bench -j 4 --out build/signoff_ci_compact \
-		> build/signoff_ci_compact.log 2>&1; echo $$? > build/signoff_ci_compact.status; } &
+	$(SIGNOFF) validate signoff/jtp_low_power.toml
 	$(SIGNOFF) run signoff/jtp_eco3.toml --only lock,design,bench -j 4 --out build/signoff_ci_eco3
-	$(MAKE) compact-spares
-	$(MAKE) compact-floorplan-ci
-	$(MAKE) compact-equivalence-placed
-	$(SIGNOFF) run signoff/jtp_compact.toml --early $(COMPACT_SPARE_DIR)/jtp_placed.def
-	while [ ! -s build/signoff_ci_compact.status ]; do sleep 10; done; cat build/signoff_ci_compact.log; \
-		test "$$(cat build/signoff_ci_compact.status)" = 0
+	$(SIGNOFF) run signoff/jtp_compact.toml --only lock,design,bench -j 4 --out build/signoff_ci_compact
+	$(MAKE) low-power-spares
+	$(MAKE) low-power-floorplan-ci
+	$(MAKE) low-power-equivalence-placed
+	$(SIGNOFF) run signoff/jtp_low_power.toml --early $(LOW_POWER_SPARE_DIR)/jtp_placed.def
+	while [ ! -s build/signoff_ci_low_power.status ]; do sleep 10; done; cat build/signoff_ci_low_power.log; \
+		test "$$(cat build/signoff_ci_low_power.status)" = 0
 
 # Whole sign-off from the sources
-# Build every view of the four releases and the derivative, start the five sign-off runs in the background as the
+# Build every view of the six releases, start the six sign-off runs in the background as the
 # machine's cores and memory allow, run the project's own checks on each layout meanwhile, then wait for the sign-off
 # runs and take the equivalence and correlation steps that read their results. Every step runs even if another fails.
 # Keep the sign-off command off the lines that hold $(MAKE), since make -n runs those lines.
-SIGNOFF_STEPS := views eco1_views eco2_views eco3_views compact_views metal_fix_trial own_checks eco1_checks \
-	eco2_checks eco3_checks compact_checks signoff eco1_signoff eco2_signoff eco3_signoff compact_signoff \
-	metal_fix_signoff correlation eco1_equivalence eco1_correlation eco2_equivalence eco2_correlation \
-	eco3_equivalence eco3_correlation compact_equivalence compact_correlation
-SIGNOFF_RUNS := compact_signoff:jtp_compact signoff:jtp eco1_signoff:jtp_eco1 eco2_signoff:jtp_eco2 eco3_signoff:jtp_eco3
+SIGNOFF_STEPS := views eco1_views eco2_views eco3_views compact_views low_power_views metal_fix_trial own_checks \
+	eco1_checks eco2_checks eco3_checks compact_checks low_power_checks signoff eco1_signoff eco2_signoff eco3_signoff \
+	compact_signoff low_power_signoff metal_fix_signoff correlation eco1_equivalence eco1_correlation eco2_equivalence \
+	eco2_correlation eco3_equivalence eco3_correlation compact_equivalence compact_correlation low_power_equivalence \
+	low_power_correlation
+SIGNOFF_RUNS := low_power_signoff:jtp_low_power compact_signoff:jtp_compact signoff:jtp eco1_signoff:jtp_eco1 \
+	eco2_signoff:jtp_eco2 eco3_signoff:jtp_eco3
 
 # Sign-off runs at a time: the cores left beside the own checks' simulations, and the memory, at about 7 GB a run
 CHECK_THREADS ?= 4
@@ -225,13 +232,14 @@ SIGNOFF_SLOTS ?= $(shell cores=$$(nproc); memory=$$(awk '/^MemAvailable:/ {print
 	by_cores=$$(( (cores - $(CHECK_THREADS)) / $(SIGNOFF_CORES) )); by_memory=$$(( memory / $(SIGNOFF_RUN_GB) )); \
 	slots=$$(( by_cores < by_memory ? by_cores : by_memory )); echo $$(( slots < 1 ? 1 : slots )))
 
-signoff: gds eco1 eco2 eco3 compact
+signoff: gds eco1 eco2 eco3 compact low-power
 	rm -f $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
 	$(MAKE) --no-print-directory views; echo $$? > $(FINAL_DIR)/views.status
 	$(MAKE) --no-print-directory eco1-views; echo $$? > $(FINAL_DIR)/eco1_views.status
 	$(MAKE) --no-print-directory eco2-views; echo $$? > $(FINAL_DIR)/eco2_views.status
 	$(MAKE) --no-print-directory eco3-views; echo $$? > $(FINAL_DIR)/eco3_views.status
 	$(MAKE) --no-print-directory compact-views; echo $$? > $(FINAL_DIR)/compact_views.status
+	$(MAKE) --no-print-directory low-power-views; echo $$? > $(FINAL_DIR)/low_power_views.status
 	$(MAKE) --no-print-directory metal-fix-trial; echo $$? > $(FINAL_DIR)/metal_fix_trial.status
 	@echo "signoff: $(words $(SIGNOFF_RUNS)) sign-off runs, at most $(SIGNOFF_SLOTS) at a time at $(SIGNOFF_CORES) threads each"
 	{ for run in $(SIGNOFF_RUNS); do \
@@ -245,6 +253,7 @@ signoff: gds eco1 eco2 eco3 compact
 	$(MAKE) --no-print-directory eco2-checks; echo $$? > $(FINAL_DIR)/eco2_checks.status
 	$(MAKE) -k --no-print-directory eco3-checks eco3-checks-bad; echo $$? > $(FINAL_DIR)/eco3_checks.status
 	$(MAKE) -k --no-print-directory compact-checks compact-checks-bad; echo $$? > $(FINAL_DIR)/compact_checks.status
+	$(MAKE) -k --no-print-directory low-power-checks low-power-checks-bad; echo $$? > $(FINAL_DIR)/low_power_checks.status
 	@for run in $(SIGNOFF_RUNS); do \
 		step=$${run%%:*}; \
 		while [ ! -s $(FINAL_DIR)/$$step.status ]; do sleep 20; done; \
@@ -261,6 +270,8 @@ signoff: gds eco1 eco2 eco3 compact
 	$(MAKE) --no-print-directory eco3-correlation; echo $$? > $(FINAL_DIR)/eco3_correlation.status
 	$(MAKE) --no-print-directory compact-equivalence; echo $$? > $(FINAL_DIR)/compact_equivalence.status
 	$(MAKE) --no-print-directory compact-correlation; echo $$? > $(FINAL_DIR)/compact_correlation.status
+	$(MAKE) --no-print-directory low-power-equivalence; echo $$? > $(FINAL_DIR)/low_power_equivalence.status
+	$(MAKE) --no-print-directory low-power-correlation; echo $$? > $(FINAL_DIR)/low_power_correlation.status
 	@for step in $(SIGNOFF_STEPS); do echo "$$step exit $$(cat $(FINAL_DIR)/$$step.status)"; done
 	@for step in $(SIGNOFF_STEPS); do test "$$(cat $(FINAL_DIR)/$$step.status 2>/dev/null)" = 0 || exit 1; done
 
@@ -719,6 +730,7 @@ include tools/compact.mk
 include eco/low_power.mk
 include tools/low_power.mk
 include flow/low_power/flow.mk
+include flow/low_power/checks.mk
 include tools/activity.mk
 
 # The kit's extra DRC rules, once on the release 1.3 GDS and once on the release 2.0 GDS, as for release 1.2
