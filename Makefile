@@ -288,6 +288,9 @@ RC_ROUTED_DEF ?= $(FINAL_DIR)/jtp.def
 RC_SLOW_SPEF ?= build/signoff/jtp/parasitics/slow_1p08V_125C.spef
 RC_FAST_SPEF ?= build/signoff/jtp/parasitics/fast_1p32V_m40C.spef
 RC_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+# A level with margins of its own runs the slack script through the level's stage runner
+RC_SLACK_SCRIPT ?= scripts/slack_correlation.tcl
+RC_SLACK_ENV ?=
 
 .PHONY: rc-fit correlation correlation-bad cap-spread net-detours
 
@@ -307,11 +310,11 @@ correlation:
 		$(PNR) $(PNR_FLAGS) -exit scripts/rc_correlation.tcl 2>&1 | tee $(RC_DIR)/correlation/estimate.log
 	SLACK_DATABASE=$(RC_ROUTED_DB) SLACK_SLOW_SPEF=$(RC_SLOW_SPEF) SLACK_FAST_SPEF=$(RC_FAST_SPEF) \
 		SLACK_OUTPUT=$(RC_DIR)/correlation/extracted.tsv \
-		$(PNR) $(PNR_FLAGS) -exit scripts/slack_correlation.tcl 2>&1 | tee $(RC_DIR)/correlation/extracted.log
+		$(RC_SLACK_ENV) $(PNR) $(PNR_FLAGS) -exit $(RC_SLACK_SCRIPT) 2>&1 | tee $(RC_DIR)/correlation/extracted.log
 	for stage in place cts route; do \
 		SLACK_DATABASE=$(RC_GLOBAL_DB) SLACK_STAGE=$$stage SLACK_LAYER_RC=$(RC_TABLE) \
 			SLACK_OUTPUT=$(RC_DIR)/correlation/$$stage.tsv \
-			$(PNR) $(PNR_FLAGS) -exit scripts/slack_correlation.tcl 2>&1 | tee $(RC_DIR)/correlation/$$stage.log || exit 1; \
+			$(RC_SLACK_ENV) $(PNR) $(PNR_FLAGS) -exit $(RC_SLACK_SCRIPT) 2>&1 | tee $(RC_DIR)/correlation/$$stage.log || exit 1; \
 	done
 	@status=0; \
 	for stage in place cts; do \
@@ -741,3 +744,4 @@ eco3-extra-drc compact-extra-drc: %-extra-drc:
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/jtp_$*.toml > build/$*/extra_drc.toml
 	grep -qx 'extra_rules = true' build/$*/extra_drc.toml
 	$(SIGNOFF) run build/$*/extra_drc.toml --only drc --out build/signoff_$*_extra_drc
+include flow/power_report.mk
