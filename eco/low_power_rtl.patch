@@ -57,7 +57,7 @@
      end
  
      // Operands are forced to zero for skipped reads, so that stale words never
-@@ -245,64 +264,87 @@
+@@ -245,64 +264,95 @@
          term_q <= common_sum + {imag_first[32], imag_first} + {imag_second[32], imag_second};
      end
  
@@ -80,13 +80,14 @@
  
 -    reg  [39:0] ring_i [0:7];
 -    reg  [39:0] ring_q [0:7];
-+    reg  [39:0] slot_i [0:7];
-+    reg  [39:0] slot_q [0:7];
++    // Keep the slots as plain registers in flat buses, not as an array, so that every proof tool can model them
++    wire [319:0] slots_i;
++    wire [319:0] slots_q;
  
 -    wire [39:0] base_i = seed ? round_constant : ring_i[0];
 -    wire [39:0] base_q = seed ? round_constant : ring_q[0];
-+    wire [39:0] base_i = seed ? round_constant : slot_i[count[2:0]];
-+    wire [39:0] base_q = seed ? round_constant : slot_q[count[2:0]];
++    wire [39:0] base_i = seed ? round_constant : slots_i[40*count[2:0] +: 40];
++    wire [39:0] base_q = seed ? round_constant : slots_q[40*count[2:0] +: 40];
      wire [39:0] sum_i = base_i + {{6{term_i[33]}}, term_i};
      wire [39:0] sum_q = base_q + {{6{term_q[33]}}, term_q};
  
@@ -114,10 +115,16 @@
 +                .gated_clock (slot_clock[s])
 +            );
 +
++            reg  [39:0] value_i;
++            reg  [39:0] value_q;
++
 +            always @(posedge slot_clock[s]) begin
-+                slot_i[s] <= write_i;
-+                slot_q[s] <= write_q;
++                value_i <= write_i;
++                value_q <= write_q;
 +            end
++
++            assign slots_i[40*s +: 40] = value_i;
++            assign slots_q[40*s +: 40] = value_q;
          end
 -        ring_i[6] <= finish ? {{28{chip_i[11]}}, chip_i} : ring_i[7];
 -        ring_q[6] <= finish ? {{28{chip_q[11]}}, chip_q} : ring_q[7];
@@ -135,7 +142,8 @@
      generate
          for (a = 0; a < 8; a = a + 1) begin : g_antenna
 -            assign ring_chips[24*a +: 24] = {ring_q[(a + 7) % 8][11:0], ring_i[(a + 7) % 8][11:0]};
-+            assign ring_chips[24*a +: 24] = {slot_q[(READ_START + 6 + a) % 8][11:0], slot_i[(READ_START + 6 + a) % 8][11:0]};
++            assign ring_chips[24*a +: 24] = {slots_q[40*((READ_START + 6 + a) % 8) +: 12],
++                                             slots_i[40*((READ_START + 6 + a) % 8) +: 12]};
          end
      endgenerate
  

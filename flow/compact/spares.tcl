@@ -94,4 +94,7 @@ puts "spares: [llength $spare_cells] cells added ($masters), [llength $spare_net
 write_db $spare_dir/${design}_placed.odb
 write_def $spare_dir/${design}_placed.def
 write_verilog $spare_dir/${design}_placed.v
+# Give the copy the time of its writing, because make compares it with the stage's stamp and a copy keeps the date of
+# the placement's file
 file copy -force $place_dir/chains.txt $spare_dir/chains.txt
+file mtime $spare_dir/chains.txt [clock seconds]

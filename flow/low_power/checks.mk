@@ -7,9 +7,9 @@ LOW_POWER_SIGNOFF_PARASITICS ?= build/signoff/jtp_low_power/parasitics
 LOW_POWER_RC_DIR ?= $(LOW_POWER_DIR)/rc
 
 # Spare rules
-LOW_POWER_SPARE_GROUPS ?= 39
+LOW_POWER_SPARE_GROUPS ?= 40
 LOW_POWER_SPARE_RADIUS ?= 200
-LOW_POWER_DROP_GROUP ?= g39
+LOW_POWER_DROP_GROUP ?= g33
 low_power_floorplan_flags = --level-settings=$(COMPACT_SETTINGS) --level-settings=$(LOW_POWER_SETTINGS) \
 	--spare-groups=$(LOW_POWER_SPARE_GROUPS) \
 	--spare-radius=$(LOW_POWER_SPARE_RADIUS) --spare-cells=$(1)
@@ -119,12 +119,13 @@ low-power-checks-bad: low-power-check-inputs
 	printf "\nown checks of release 2.1 on bad inputs:\n$$results"; exit $$status
 
 # The level's floorplan check must reject its own layout against a core one row short
-low-power-floorplan-bad: scripts/check_floorplan.py tests/cases/check_floorplan_bad/core_short.tcl
+low-power-floorplan-bad: scripts/check_floorplan.py tests/cases/check_floorplan_bad/core_short.tcl $(SPARE_CELLS_LIST)
+	$(low_power_spare_count)
+	@test -n "$(SPARE_CELLS_LIST)" || { echo "$@: FAIL: FLOORPLAN_SPARE_FLAGS gives no --spare-cells="; exit 1; }
 	mkdir -p $(LOW_POWER_CHECKS_DIR)/core_short
 	! python3 scripts/check_floorplan.py --floorplan $(LOW_POWER_INPUT_DIR)/floorplan/jtp.def \
 		--placed $(LOW_POWER_INPUT_DIR)/jtp.def --chains $(LOW_POWER_INPUT_DIR)/chains.txt --tech $(TECH_DIR)/tech.tcl \
-		--level-settings=$(COMPACT_SETTINGS) --level-settings=$(LOW_POWER_SETTINGS) \
-		--level-settings=tests/cases/check_floorplan_bad/core_short.tcl | tee $(LOW_POWER_CHECKS_DIR)/core_short/check.log
+		$(FLOORPLAN_SPARE_FLAGS) --level-settings=tests/cases/check_floorplan_bad/core_short.tcl | tee $(LOW_POWER_CHECKS_DIR)/core_short/check.log
 	diff <(grep '^FAIL' $(LOW_POWER_CHECKS_DIR)/core_short/check.log | cut -d: -f1) \
 		tests/cases/check_floorplan_bad/expected_core_short.txt
 	@echo "low-power-floorplan-bad: the layout rejected against a core one row short, with the expected item"
@@ -171,7 +172,8 @@ low-power-correlation:
 			$(LOW_POWER_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(LOW_POWER_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef; do \
 		test -f $$file || { echo "low-power-correlation: FAIL: no $$file"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory correlation RC_DIR=$(LOW_POWER_RC_DIR) RC_RUN="the release 2.1 layout in $(LOW_POWER_FINAL_DIR)" \
+	$(MAKE) --no-print-directory correlation RC_DIR=$(LOW_POWER_RC_DIR) RC_SLACK_SCRIPT=flow/level_stage.tcl \
+		RC_SLACK_ENV="LEVEL_SETTINGS=$(LOW_POWER_SETTINGS) LEVEL_STAGE=scripts/slack_correlation.tcl" RC_RUN="the release 2.1 layout in $(LOW_POWER_FINAL_DIR)" \
 		LIBERTY_DIR=$(LOW_POWER_RC_DIR)/liberty RC_GLOBAL_DB=$(LOW_POWER_ROUTE_DIR)/jtp_global.odb \
 		RC_ROUTED_DB=$(LOW_POWER_FINAL_DIR)/jtp.odb RC_ROUTED_DEF=$(LOW_POWER_FINAL_DIR)/jtp.def \
 		RC_SLOW_SPEF=$(LOW_POWER_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \

@@ -9,8 +9,16 @@ source $flow_dir/compact/settings.tcl
 # synthesis adds or removes.
 set fixed_core_size {2161.44 1538.46}
 
+# Stage margins
+# Each is the most by which the stage's estimate read better than the level's own extraction (run 30) over the worst
+# 200 endpoints of either, rounded up to 10 ps. The intake's symbol write data set both the placement's and the
+# tree's (u_intake.sym_wdata[16], 0.848 and 0.688 ns), and an SRAM capture register global routing's (0.043 ns).
+set place_setup_margin 0.85
+set cts_setup_margin 0.69
+set route_setup_margin 0.05
+
 # Power recovery after the clock tree
-# Every path keeps this much setup slack on the placement estimate. The value is derived in the flow guide from the
-# level's own extraction.
-set recover_power_percent 0
-set recover_setup_floor 0.5
+# Recovery reads the tree's estimate, so it stops at the tree's setup margin: a path recovered down to it still meets
+# setup once extracted.
+set recover_power_percent 100
+set recover_setup_floor 0.70
