@@ -180,15 +180,28 @@ early: $(PLACE_DIR)/jtp_placed.def
 
 # Continuous integration
 # Release 2.1's RTL is the one that changes, so its coverage and mutants run here, in the background beside the layout
-# steps. Release 1.0's coverage and mutants, and release 2.0's placement and its checks, judge sources and layouts
-# that no longer change: they left CI to keep it within 20 minutes, and run in make signoff's full sign-offs.
+# steps, and the other releases' lock, design and bench checks run in a second background job. Release 1.0's coverage
+# and mutants, and release 2.0's placement and its checks, judge sources and layouts that no longer change: they left
+# CI to keep it within 20 minutes, and run in make signoff's full sign-offs.
+CI_JOBS := low_power benches
+
 ci:
 	$(MAKE) low-power-sources
-	rm -f build/signoff_ci_low_power.status
+	rm -f $(foreach job,$(CI_JOBS),build/signoff_ci_$(job).status)
 	{ $(SIGNOFF) run signoff/jtp_low_power.toml --only lock,design,bench,coverage,mutants -j 4 \
 		--out build/signoff_ci_low_power > build/signoff_ci_low_power.log 2>&1; \
 		echo $$? > build/signoff_ci_low_power.status; } &
-	$(SIGNOFF) run signoff/jtp.toml --only lock,design,bench -j 4 --out build/signoff_ci
+	{ $(SIGNOFF) run signoff/jtp.toml --only lock,design,bench -j 3 --out build/signoff_ci && \
+		$(SIGNOFF) run signoff/jtp_eco1.toml --only lock,design,bench -j 3 --out build/signoff_ci_eco1 && \
+		$(SIGNOFF) run signoff/jtp_eco2.toml --only lock,design -j 3 --out build/signoff_ci_eco2 && \
+		$(SIGNOFF) run signoff/jtp_eco3.toml --only lock,design,bench -j 3 --out build/signoff_ci_eco3 && \
+		$(SIGNOFF) run signoff/jtp_compact.toml --only lock,design,bench -j 3 --out build/signoff_ci_compact; \
+		echo $$? > build/signoff_ci_benches.status; } > build/signoff_ci_benches.log 2>&1 &
+	$(SIGNOFF) validate signoff/jtp_eco2.toml
+	$(SIGNOFF) validate signoff/jtp_metal_fix_trial.toml
+	$(SIGNOFF) validate signoff/jtp_eco3.toml
+	$(SIGNOFF) validate signoff/jtp_compact.toml
+	$(SIGNOFF) validate signoff/jtp_low_power.toml
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place
@@ -196,21 +209,15 @@ ci:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) equivalence
 	$(MAKE) early
-	$(SIGNOFF) run signoff/jtp_eco1.toml --only lock,design,bench -j 4 --out build/signoff_ci_eco1
-	$(SIGNOFF) validate signoff/jtp_eco2.toml
-	$(SIGNOFF) validate signoff/jtp_metal_fix_trial.toml
-	$(SIGNOFF) run signoff/jtp_eco2.toml --only lock,design -j 4 --out build/signoff_ci_eco2
-	$(SIGNOFF) validate signoff/jtp_eco3.toml
-	$(SIGNOFF) validate signoff/jtp_compact.toml
-	$(SIGNOFF) validate signoff/jtp_low_power.toml
-	$(SIGNOFF) run signoff/jtp_eco3.toml --only lock,design,bench -j 4 --out build/signoff_ci_eco3
-	$(SIGNOFF) run signoff/jtp_compact.toml --only lock,design,bench -j 4 --out build/signoff_ci_compact
 	$(MAKE) low-power-spares
 	$(MAKE) low-power-floorplan-ci
 	$(MAKE) low-power-equivalence-placed
 	$(SIGNOFF) run signoff/jtp_low_power.toml --early $(LOW_POWER_SPARE_DIR)/jtp_placed.def
-	while [ ! -s build/signoff_ci_low_power.status ]; do sleep 10; done; cat build/signoff_ci_low_power.log; \
-		test "$$(cat build/signoff_ci_low_power.status)" = 0
+	@status=0; for job in $(CI_JOBS); do \
+		while [ ! -s build/signoff_ci_$$job.status ]; do sleep 10; done; \
+		echo "ci: $$job:"; cat build/signoff_ci_$$job.log; \
+		test "$$(cat build/signoff_ci_$$job.status)" = 0 || { echo "ci: FAIL: $$job"; status=1; }; \
+	done; exit $$status
 
 # Whole sign-off from the sources
 # Build every view of the six releases, start the six sign-off runs in the background as the

@@ -707,3 +707,54 @@ Check                              Bad input                                    
 =================================  ===========================================  ===================================
 
 CI runs the floorplan check with the spare rules on the placed database (``make compact-floorplan-ci``).
+
+Release 2.1
+-----------
+
+Release 2.1 keeps release 1.3's testbench, model and vectors, which stay locked, and changes only the
+spreader's RTL (*jtp joint-transmission precoder: specification*, "Low-power release"). Its sign-off
+(``jtp_low_power``) runs the testbench runs, coverage and mutants on the patched sources in
+``build/low_power/src``, and its gate-level runs on the level's synthesized and layout netlists. CI runs
+lock, design, bench, coverage and mutants on this level, which has the only RTL that changes, and
+``make low-power-equivalence-placed`` (in CI) and ``make low-power-equivalence`` (in ``make signoff``)
+prove the placed and the layout netlists equal to the patched RTL. Because the new slots, the chip bus and
+the symbol registers hold the same values as before at every port, the chip outputs of every run are
+compared with the model exactly as for release 1.3.
+
+The eight accumulator slots replace a ring that the testbench never saw, so no test was added for them.
+Every chip of every run passes through them, and a wrong slot, a wrong finish window or a wrong rounding
+point changes the chips that the testbench compares.
+
+Own checks on the level's layout run with ``make low-power-checks``, in release 2.0's form with the
+level's targets: the four-state check after reset on the synthesized and layout netlists, scan shift,
+chain lengths of 969, 969 and six of 968, the gating ratio, the idle power ratio with the level's RTL and
+release 1.3's testbench, the floorplan and scan targets on release 2.0's core with the spare rules (40
+groups, 200 um), release 1.3's pin order, and clock insertion and skew. ``make low-power-checks-bad``
+must pass before you rely on them:
+
+===================================  ==========================================  ================================
+Check                                Bad input                                   Expected failure
+===================================  ==========================================  ================================
+``low-power-floorplan-bad``          the layout against a core one row short      ``core size``
+``low-power-floorplan-spares-bad``   a spare input off its tie, group g33 gone    ``spare ties``; ``spare groups``,
+                                                                                 ``spare distance``
+``low-power-pin-order-bad``          the floorplan before the pin stage           ``pin_order: FAIL``
+===================================  ==========================================  ================================
+
+Surviving mutants of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's draw on the patched RTL caught 29 of 30 mutants over all modules and 16 of 20 in control
+logic (run 33), against bars of 26 and 14. Its survivors are the four of release 2.0 (7, 96, 99 and 108,
+with the answers in "Surviving mutants") and mutant 102, ``u_control.response_start`` without a reset.
+The sign-off set mutant 102 aside by rule in release 2.0's draw, as a change of a RAM's idle pins or
+unused reads only, and in release 2.1's draw its analysis gave no verdict. A lost reset on the start
+pulse can start the response builder once from the power-up state, and the builder's writes then land in
+a bank that the next slot writes again before any read, so no port shows it.
+
+Mutant 99 holds the response builder's clock gate enable on, which changes power alone. No mutant of the
+draw falls on the eleven new clock gates of the spreader. Held on, the gate of a slot or of the symbol
+pair would overwrite a value that is still to be read, and the chips would show it. Held on, the gate of
+the chip bus reloads zero between chips and the gate of ``symbol_next`` reloads a word that is never read
+before its own load, so both change power alone and would survive. Such survivors are listed here rather
+than answered, because the testbench of release 2.1 stays locked.

@@ -22,7 +22,7 @@ LOW_POWER_LEVEL_FILES := flow/level_stage.tcl $(COMPACT_SETTINGS) $(LOW_POWER_SE
 LOW_POWER_STAGE_FILES := $(STAGE_FILES) $(LOW_POWER_LEVEL_FILES)
 LOW_POWER_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl $(LOW_POWER_LEVEL_FILES) \
 	$(TECH_FILES) $(LOW_POWER_NETLIST) $(SDC)
-LOW_POWER_PINS_INPUTS := flow/compact/pins.tcl flow/compact/pin_order.txt flow/settings.tcl $(LOW_POWER_LEVEL_FILES) \
+LOW_POWER_PINS_INPUTS := flow/low_power/pins.tcl flow/low_power/pin_shapes.txt flow/settings.tcl $(LOW_POWER_LEVEL_FILES) \
 	$(TECH_FILES) $(LOW_POWER_FLOORPLAN_DIR)/jtp.odb
 LOW_POWER_PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/settings.tcl $(LOW_POWER_LEVEL_FILES) $(TECH_FILES) $(SDC) \
 	$(LOW_POWER_PINS_DIR)/jtp.odb
@@ -117,11 +117,11 @@ $(LOW_POWER_FLOORPLAN_OUTPUTS) &: $(LOW_POWER_FLOORPLAN_DIR)/inputs.sha256
 
 low-power-floorplan: $(LOW_POWER_FLOORPLAN_DIR)/jtp.odb
 
-# Signal pins in release 1.3's order on the floorplan's own slots
-# The pin placer orders the pins of each edge afresh for another outline, so the stage deals the floorplan's pin
-# shapes out again in the order of flow/compact/pin_order.txt, written by scripts/pin_order.py from release 1.3.
+# Signal pins on release 2.0's shapes
+# The pin placer spaces the pins by the level's own netlist, so the stage puts every pin back on its shape in
+# release 2.0's final layout, which flow/low_power/pin_shapes.txt holds.
 $(LOW_POWER_PINS_OUTPUTS) &: $(LOW_POWER_PINS_DIR)/inputs.sha256
-	$(call low_power_stage,flow/compact/pins.tcl,$(LOW_POWER_PLACE_DIR),$(LOW_POWER_PINS_DIR)/pins.log,$(LOW_POWER_PINS_OUTPUTS),\
+	$(call low_power_stage,flow/low_power/pins.tcl,$(LOW_POWER_PLACE_DIR),$(LOW_POWER_PINS_DIR)/pins.log,$(LOW_POWER_PINS_OUTPUTS),\
 		PINS_DIR=$(LOW_POWER_PINS_DIR))
 
 low-power-pins: $(LOW_POWER_PINS_DIR)/jtp.odb
@@ -222,3 +222,9 @@ doc/low_power_layout.png: scripts/eco1_picture.py $(LOW_POWER_FINAL_DIR)/jtp.gds
 	$(IMAGEMAGICK) $@ -colors 8 $@
 
 low-power-picture: doc/low_power_layout.png
+
+# Pin shapes of release 2.0, committed for the pin stage
+.PHONY: low-power-pin-shapes
+low-power-pin-shapes: flow/low_power/pin_shapes.tcl
+	test -f $(COMPACT_FINAL_DIR)/jtp.odb
+	$(PNR) $(PNR_FLAGS) -exit flow/low_power/pin_shapes.tcl 2>&1 | tee $(LOW_POWER_DIR)/pin_shapes.log
