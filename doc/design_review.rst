@@ -843,3 +843,76 @@ The review found these sound: the outline at 65% (a core of about 2,161 x 1,538 
 572 um and the east and west free heights, the response channel and factor band at release 1.0's share,
 about 52% row density against a placement density of 0.60, chains of 969, 969 and six of 968, and
 equivalence with release 1.3's RTL.
+
+Release 2.1 review
+------------------
+
+The review of the low-power release read the requirements, the plan of release 2.1 and its draft limits,
+with release 2.0 and the sign-off command's help at hand. Its cases were checked against the locked
+testbench, a copy of the draft configuration under the sign-off's validation, ``flow/cts.tcl``,
+``flow/tech_setup.tcl`` and ``make ci``, and the plan and limits were fixed before the release was built.
+Rows 12.6 and 12.7 were noted beside the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 12.1
+     - The power ceiling could be met with no change at all. The draft limits fixed only the workload
+       run, so a configuration could still measure it at the slow corner, where release 2.0 reads about
+       16.2 mW, and a workload floor of 2.6 ms let a window leave out the idle span or the last slot.
+     - high
+     - The limits fix the mode (func) and the corner (typ_1p20V_25C) beside the workload run, and the
+       workload floor is 3,250,000 ns. A configuration that names another corner stops with SIGNOFF
+       ERROR.
+     - Release 2.1's power and workload_ns figures, release 2.0's measured the same way in the before-and-after
+       table of the run record, and the validation of a copy of the configuration with another corner.
+   * - 12.2
+     - Downsizing after routing breaks the slack correlation. An endpoint at +0.69 ns at global route and
+       +1.17 ns extracted, downsized to a 0.3 ns floor after routing, falls below the estimate less the
+       0.04 ns margin, and margins fitted to that layout would read the downsizing as optimism.
+     - high
+     - Recovery runs after the clock tree and before global routing, on the placement estimate, down to a
+       floor of setup slack derived from the level's own extraction. The routed stages repair and never
+       downsize.
+     - ``make low-power-correlation`` and the derivation of the floor and margins in *Layout flow*,
+       "Low-power release".
+   * - 12.3
+     - The clock leaves have no room to change. The cluster size is the fanout limit of 8 and the leaves are
+       already the smallest clock buffer, and ``flow/tech_setup.tcl`` serves every release.
+     - medium
+     - Release 2.0's buffer list and cluster size are kept, ``flow/tech_setup.tcl`` is unchanged, and the
+       spare masters report fails on a difference.
+     - The fresh-clone rebuild of releases 1.0 to 2.0 byte for byte, and the level's spare masters report.
+   * - 12.4
+     - CI never tests the only RTL that changes. A power patch that stopped the symbol intake's write data
+       one cycle early would pass synthesis, equivalence with itself and the structural checks.
+     - medium
+     - CI runs lock, design, bench, coverage and mutants on ``jtp_low_power``. Release 1.0's coverage and
+       mutants leave CI, with the reason in the Makefile, and stay in ``make signoff``.
+     - CI's log on a clean clone and its measured time.
+   * - 12.5
+     - An own abstract check would repeat the sign-off's frozen check, which keeps pin shapes, pin order
+       and outline against a start DEF.
+     - low
+     - A [frozen] table in ``signoff/jtp_low_power.toml``, started from release 2.0's final DEF, keeps
+       pins, pin_order and outline. No own check compares the abstracts.
+     - The frozen check of ``jtp_low_power`` in ``make signoff``.
+   * - 12.6
+     - Logic that only saves power is invisible at the ports, so a mutant that holds such an enable on
+       survives the locked testbench.
+     - low
+     - Any such survivor is listed with its reason in the verification plan, and the testbench stays
+       locked.
+     - The mutants run of ``jtp_low_power`` in CI.
+   * - 12.7
+     - INFO.REVISION stays 1 because the locked testbench reads it, so software cannot tell release 2.1
+       from release 2.0.
+     - low
+     - The integration notes say so.
+     - *Integration notes*, "Release 2.1".

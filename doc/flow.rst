@@ -750,6 +750,101 @@ The spare stage runs again, and each later stage runs again only if the database
 restart the whole level, delete every stamp under ``build/compact``. The stamps of releases 1.0 to 1.3
 are separate, so the level never sets off a layout stage of those releases.
 
+Low-power release
+=================
+
+Release 2.1 is built like the compact derivative, on release 2.0's die, from a synthesis of the
+power-patched sources (*jtp joint-transmission precoder: specification*, "Low-power release"). It adds
+one stage, which recovers power between the clock tree and global routing. Its targets are in
+``flow/low_power/flow.mk`` and its own checks in ``flow/low_power/checks.mk``, and every output lands
+under ``build/low_power``.
+
+Building the level
+------------------
+
+``make low-power`` builds the level from the patched sources to the GDS. ``make low-power-sources``
+copies release 1.3's sources to ``build/low_power/src`` and applies ``eco/low_power_rtl.patch``, and
+``make low-power-synth`` synthesizes them with release 1.0's script. The stages and targets are those of
+the compact derivative with ``low-power`` in place of ``compact`` (``make low-power-cts``, say), and the
+spare and spare-report stages run the scripts of ``flow/compact``. The recovery stage is
+``make low-power-recover``, which runs ``flow/low_power/recover.tcl`` on the clock tree's database and
+writes ``recover/jtp_cts.odb``, ``.def`` and ``.v``. Global routing reads that database, with
+``CTS_DIR`` pointed at ``build/low_power/recover``. Its stamp is ``recover/inputs.sha256``.
+
+The level's settings file, ``flow/low_power/settings.tcl``, sources ``flow/compact/settings.tcl`` first
+and then sets only the values that differ from release 2.0's:
+
+==========================  ======================  =================================================
+Setting                     Level                   Release 2.0
+==========================  ======================  =================================================
+``fixed_core_size``         2161.44 x 1538.46 um    none, the core is sized from the utilization
+``place_setup_margin``      0.85 ns                 0.22 ns
+``cts_setup_margin``        0.69 ns                 0.13 ns
+``route_setup_margin``      0.05 ns                 0.04 ns
+``recover_power_percent``   100                     no recovery stage
+``recover_setup_floor``     0.70 ns                 no recovery stage
+==========================  ======================  =================================================
+
+``flow/floorplan.tcl`` takes the core from ``fixed_core_size`` when a level sets it, so the die is
+release 2.0's exactly, (0.08, 1.34) to (2181.52, 1559.80) um, whatever area the level's synthesis gives.
+The pin placer still spaces the pins by the level's own netlist, and in run 33 it moved 388 of the 403
+signal pins on the same die. The level's pin stage (``flow/low_power/pins.tcl``) therefore puts every
+signal pin back on its shape in release 2.0's final layout, which ``flow/low_power/pin_shapes.txt`` holds.
+That file is written by ``flow/low_power/pin_shapes.tcl`` and committed, and ``make low-power-pin-shapes``
+writes it again from ``build/compact/final/jtp.odb``. The sign-off's frozen check holds the pins, their
+order and the outline to release 2.0's final DEF. The clock tree keeps release 2.0's buffer
+list and cluster size of 8, since the cluster size is already the fanout limit and the leaves the
+smallest clock buffer, and the spare masters report still reads ``same`` for both masters.
+
+Margins and the recovery floor
+------------------------------
+
+Recovery gives setup slack to smaller cells, so it may spend only slack that the later stages would not
+need to win back. It therefore reads the same estimate as the clock tree stage and must stop at that
+stage's margin. The margins of releases 1.0 to 2.0 were fitted on release 1.0's outline, and on release
+2.0 the tree's estimate already read 0.294 ns more than its 0.13 ns margin allows on three endpoints.
+The level's margins were therefore derived from its own extraction first. Run 30 built the level with
+the RTL fixes and no recovery, its sign-off extracted it, and ``make correlation`` on that layout read:
+
+=================  ======================  ==========================================  =========
+Stage              Most optimistic, setup  Endpoint                                    Margin
+=================  ======================  ==========================================  =========
+Placement          0.848 ns                ``u_intake.sym_wdata[16]``                  0.85 ns
+Clock tree         0.688 ns                ``u_intake.sym_wdata[16]``                  0.69 ns
+Global routing     0.043 ns                ``u_resp1.capture[9]``                      0.05 ns
+=================  ======================  ==========================================  =========
+
+Each margin is the figure rounded up to 10 ps, over the worst 200 endpoints of the estimate and the worst
+200 after extraction, as for the other releases ("Stage margins"). The symbol intake's write data are the
+endpoint that the placement estimate reads best, because the stream pins' wires to them are long and run
+past the west macro column. The recovery floor is the clock tree's margin, rounded to 0.70 ns, so a path
+recovered down to it still meets setup once extracted. Global routing then repairs to its own margin,
+and the routed stages repair and never downsize, so the slack correlation at global routing compares
+one netlist with its own extraction. Hold margins stay release 2.0's, because the routed ECO stage repairs
+hold on extracted wires.
+
+The recovery stage first buffers again any input whose port buffer the tree's repair removed, since the
+larger tree margin makes that repair remove buffers (rst_n lost its buffer in run 33), and it holds the
+port nets while it recovers, so that no port buffer goes. It then runs ``repair_timing -recover_power``
+down to the floor. In run 34 it removed 265 buffers, added 123 and resized 1,553 cells (1,194 of them
+smaller), and took the worst setup slack of the tree's estimate from +1.238 to +0.902 ns. The saving is
+small: run 30, built without recovery, read 16.011 mW and run 32, with it, 15.957 mW. On run 34 the
+level's margins held on its own extraction (``make low-power-correlation``): placement read up to
+0.599 ns better than extracted against 0.85, the tree 0.463 against 0.69 and global routing 0.035
+against 0.05.
+
+Own checks of the level
+-----------------------
+
+``make low-power-checks`` runs release 2.0's own checks on the level's layout, each with the level's
+targets. The floorplan check reads both settings files, judges the core against ``fixed_core_size``
+instead of the utilization, and reports the utilization against release 2.0's 65%. Idle power runs with
+the level's RTL and release 1.3's testbench. ``make low-power-checks-bad`` shows the floorplan check
+failing on a core one row short (``tests/cases/check_floorplan_bad/core_short.tcl``), the spare rules
+failing on an untied spare and on a missing group, and the pin order check failing on the floorplan
+before the pin stage. ``make low-power-correlation`` gives both correlation figures with the level's
+margins, running the slack script through the level's stage runner.
+
 Technology set-up
 =================
 

@@ -642,6 +642,41 @@ abstract and timing views of release 2.0 go in ``views/release_2.0/`` (``jtp.lef
 ``jtp_typ.lib`` and ``jtp_fast.lib``).
 
 
+Release 2.1
+-----------
+
+Release 2.1 is the low-power release of the compact derivative, and it replaces release 2.0 in the chip
+under the same abstract. Its function, registers and ports are release 1.3's, its die, pin shapes, pin
+order and TopMetal1 supply straps are release 2.0's, and only the pins' antenna figures in the LEF follow
+the new routing behind each pin. You can therefore place it in release 2.0's slot without another
+floorplan. INFO.REVISION still reads 1, because the locked testbench reads that value, so software cannot
+tell release 2.1 from release 2.0. Track the release on the chip's own records instead.
+
+Inside the block, the spreader's accumulators, its chip bus and its symbol registers sit behind eleven new
+clock gates (*jtp joint-transmission precoder: specification*, "Low-power release"). Nothing changes at
+the ports. The figures below come from run 34, the layout of release 2.1 that is released, which run 35
+rebuilt from a fresh clone.
+
+=============================================  ==========================  ==========================
+Figure                                         Release 2.0 (run 29)        Release 2.1 (run 34)
+=============================================  ==========================  ==========================
+Power, typical corner, whole workload          19.98 mW                    16.08 mW
+Idle / full load, typical corner               1.597 / 16.250 mW (9.8%)    1.647 / 12.958 mW (12.7%)
+Setup / hold slack, sign-off                   +1.166 / +0.079 ns          +0.973 / +0.083 ns
+Clock latency over every clk sink, slow        2.041 ns, skew 0.472 ns     1.952 ns, skew 0.375 ns
+Clock latency over every clk sink, fast        0.973 ns, skew 0.240 ns     0.969 ns, skew 0.214 ns
+Static IR drop                                 0.035% on VDD, 0.034% VSS   0.032% on VDD, 0.035% VSS
+=============================================  ==========================  ==========================
+
+The idle power is a larger share of the full load than in release 2.0, because the full load fell by a
+fifth while the idle clock tree stayed. It is still under the 15% limit.
+
+The flop count is release 2.0's, 7,746, and the eight chains have release 2.0's lengths (969, 969 and six
+of 968) with two lockup latches. Their order is the level's own, so make scan patterns from release 2.1's
+netlist and chain file (``build/low_power/spares/chains.txt``), not from release 2.0's. The views go in
+``views/release_2.1/`` (``jtp.lef``, ``jtp_slow.lib``, ``jtp_typ.lib`` and ``jtp_fast.lib``). They name the
+cell ``jtp`` as every release does, so keep them out of any library that holds another release's views.
+
 Known limits
 ------------
 

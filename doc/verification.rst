@@ -744,13 +744,14 @@ Check                                Bad input                                  
 Surviving mutants of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's draw on the patched RTL caught 29 of 30 mutants over all modules and 16 of 20 in control
-logic (run 33), against bars of 26 and 14. Its survivors are the four of release 2.0 (7, 96, 99 and 108,
-with the answers in "Surviving mutants") and mutant 102, ``u_control.response_start`` without a reset.
-The sign-off set mutant 102 aside by rule in release 2.0's draw, as a change of a RAM's idle pins or
-unused reads only, and in release 2.1's draw its analysis gave no verdict. A lost reset on the start
-pulse can start the response builder once from the power-up state, and the builder's writes then land in
-a bank that the next slot writes again before any read, so no port shows it.
+The sign-off's draw on the patched RTL caught 29 of 30 mutants over all modules and 17 of 20 in control
+logic in CI on a clean clone of commit cb8d7e1, against bars of 26 and 14, as in release 2.0. Its
+survivors are release 2.0's four (7, 96, 99 and 108, with the answers in "Surviving mutants"). Mutant 102,
+``u_control.response_start`` without a reset, was set aside by rule there, as in release 2.0, as a change
+of a RAM's idle pins or unused reads only. In the working tree's draw of run 33, which ran beside two
+layouts, the rule's analysis gave no verdict on it and it stood as a fifth survivor (16 of 20). A lost
+reset on the start pulse can start the response builder once from the power-up state, and the builder's
+writes then land in a bank that the next slot writes again before any read, so no port shows it.
 
 Mutant 99 holds the response builder's clock gate enable on, which changes power alone. No mutant of the
 draw falls on the eleven new clock gates of the spreader. Held on, the gate of a slot or of the symbol
