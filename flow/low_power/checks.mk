@@ -182,3 +182,14 @@ low-power-correlation:
 # Idle against full-load power with the level's RTL, by release 1.3's recipe
 low-power-idle-power:
 	$(MAKE) --no-print-directory eco3-idle-power ECO3_SRC=$(LOW_POWER_SRC)
+
+# Enable slack of the level's new clock gates and of those that synthesis inferred, after sign-off has extracted it
+LOW_POWER_NEW_GATES = u_spreader.g_slot*u_slot_gate.u_cell u_spreader.u_chip_gate.u_cell u_spreader.u_symbol_*_gate.u_cell \
+	clockgate*
+.PHONY: low-power-gate-enables
+low-power-gate-enables: scripts/gate_enables.tcl
+	test -f $(LOW_POWER_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+	GATE_DATABASE=$(LOW_POWER_FINAL_DIR)/jtp.odb GATE_SLOW_SPEF=$(LOW_POWER_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+		GATE_PATTERNS="$(LOW_POWER_NEW_GATES)" LIBERTY_DIR=$(LOW_POWER_CHECKS_DIR)/gate_liberty \
+		$(PNR) $(PNR_FLAGS) -exit scripts/gate_enables.tcl 2>&1 | tee $(LOW_POWER_DIR)/gate_enables.log
+	test "$$(grep -c '^gate_enables: ' $(LOW_POWER_DIR)/gate_enables.log)" = 15
