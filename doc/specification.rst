@@ -1110,6 +1110,44 @@ south-west corner of the middle column (805.0, 13.2 um). The spare flops stay ou
 eight chains of run 28 hold 969, 969 and six times 968 flops (7,746 in all) and have three lockup
 latches.
 
+Low-power release
+-----------------
+
+Release 2.1 is the low-power release of the compact derivative, signed off as the level
+``jtp_low_power``. It has the function of release 1.3 at every port and register (INFO.REVISION still
+reads 1), release 2.0's die of 2181.44 x 1558.46 um and release 2.0's pins, and it draws at most 18.0 mW
+at the typical corner over the whole sustained workload run, on the final netlist with extracted
+parasitics. Release 2.0 draws 19.98 mW measured the same way. Every other target of release 2.0 holds,
+the idle limit of 15% of full-load power included. The rules of "Compact derivative" hold for it, except
+that the core is release 2.0's (2161.44 x 1538.46 um) and the utilization is whatever the level's
+netlist gives on it.
+
+Its RTL is release 1.3's with three changes in the spreader, all inside the block:
+
+- **Accumulators.** The eight antenna accumulators no longer turn as a ring of 640 flops that loads in
+  every cycle. Each antenna keeps its 40-bit I and Q sums in a slot of its own, and slot s is loaded only
+  in the cycle in which the chip count is s modulo 8, from the seed (count 10) to count 74. Antenna a
+  therefore sits in slot (a + 10) modulo 8. The adder reads the slot through an 8-to-1 choice, and in
+  the eight cycles of the finish window (counts 66 to 73) the final sum is rounded to the chip as it is
+  written. The ring rounded the same sum one cycle later, on its way from entry 7 to entry 6, and nothing
+  read the unrounded value in between. Each slot has a clock gate of its own.
+- **Chip bus.** The 192 flops of ``chip_data`` are clocked only in the cycle that presents a chip and in
+  the cycle after, which clears the bus.
+- **Symbol registers.** ``symbol_next`` and the pair ``symbol_first`` and ``symbol_second`` are clocked
+  only on their loads.
+
+The eleven new gates are ``jtp_clock_gate`` cells with the test enable on scan_en. Their enables come
+from flops of the spreader (the chip count and the symbol delay line) and from ``chip_valid``, and must
+settle at the slow corner ahead of the gate's clock edge, which leads the deepest branch that the gate
+drives. In run 34 they met it with 2.25 ns to spare at the chip bus's gate and over 3.1 ns at the others
+(``make low-power-gate-enables``). Synthesis of the patched sources also puts the symbol intake's 32 hold
+bits (``u_intake.sym_hold``) behind four gates that it infers, enabled by sym_valid, with the test enable
+moved to scan_en as for every inferred gate, where release 2.0's synthesis left them as flops with an
+enable. Those meet the same check with 3.29 ns to spare. The SRAM wrappers are unchanged, because the
+workload's activity report shows every chip enable
+on exactly in the cycles of an access. The flop count stays 7,746, so the eight chains keep their
+lengths of 969, 969 and six of 968.
+
 Flow bring-up
 =============
 
@@ -1234,8 +1272,13 @@ RTL       The RTL frozen at commit 1905de9, signed off in runs 12 and 13.
 2.0       Release 2.0, the compact derivative (level ``jtp_compact``): the function of release 1.3, with
           INFO.REVISION still at 1, built anew on every layer from a synthesis of release 1.3's sources
           on a die of 2181.44 x 1558.46 um at 65% utilization ("Compact derivative"). Its 41 spare groups
-          are placed before the clock tree. Run 26 made its first floorplan and placement, and it is not
-          signed off yet.
+          are placed before the clock tree. Built from commit 120dbcc and signed off in run 29
+          (``runs/18_release_2_0.rst``). The capacitance correlation stays open.
+2.1       Release 2.1, the low-power release (level ``jtp_low_power``): release 2.0's function, die and
+          pins, with the spreader's accumulators, chip bus and symbol registers behind clock gates and a
+          power recovery stage after the clock tree ("Low-power release"). Built from commit cb8d7e1
+          and signed off in run 35 (``runs/19_release_2_1.rst``). The capacitance correlation stays
+          open.
 ========  ============================================================================================
 
 

@@ -43,6 +43,12 @@ Run  Netlist          Reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow   
 27   49,221 / 7,746   GDS           +1.412     0          +0.068     0 / --           0      --                    18_release_2_0
 28   49,221 / 7,746   GDS           +1.166     0          +0.079     0 / 2            0      2,279,697 (69%)       18_release_2_0
 29   49,221 / 7,746   GDS           +1.166     0          +0.079     0 / 2            0      2,279,697 (69%)       18_release_2_0
+30   49,862 / 7,746   GDS           +1.284     0          +0.087     --               0      2,296,353 (69%)       19_release_2_1
+31   49,862 / 7,746   GDS           +0.575     0          +0.019     --               0      --                    19_release_2_1
+32   49,862 / 7,746   GDS           --         --         --         --               0      --                    19_release_2_1
+33   49,862 / 7,746   GDS           +1.027     0          +0.068     --               0      --                    19_release_2_1
+34   49,862 / 7,746   GDS           +0.977     0          +0.087     0 / 75           0      2,291,776 (69%)       19_release_2_1
+35   49,862 / 7,746   GDS           +0.977     0          +0.087     0 / 75           0      2,291,776 (69%)       19_release_2_1
 ===  ===============  ============  =========  =========  =========  ===============  =====  ====================  ==========================
 
 Runs 1 to 3 started from one placement. Run 1's log was overwritten by a
@@ -50,6 +56,10 @@ later diagnostic run of the same stage, so its area was not kept. Run 6 was
 started twice, and its synthesis log was overwritten, so only its flop count
 is known. Run 8 stopped when global routing failed with congestion, and its
 area is that of the clock-tree stage.
+
+Runs 30 to 35 are release 2.1 on release 2.0's die. Later runs of the level overwrote the logs of runs 31
+to 33, so only the figures noted at the time are kept; run 32's sign-off read +1.019 ns of setup and
++0.073 ns of hold. Run 35 is run 34 rebuilt from a fresh clone of commit cb8d7e1.
 
 Run 13 is run 12 rebuilt from a clean clone of the repository, with the same sources;
 every figure repeated and its sign-off passed (``10_rebuild_pass.rst``).

@@ -99,3 +99,23 @@ jtp_eco3,slot_lane_cycles,63672
 jtp_eco3,synth_cells,49221
 jtp_eco3,timed_endpoints,44518
 jtp_eco3,wire_length_um,3.36424e+06
+jtp_low_power,bench_idle_end_ns,199967
+jtp_low_power,bench_idle_start_ns,3967
+jtp_low_power,bench_lanes,2
+jtp_low_power,bench_load_end_ns,2.70409e+06
+jtp_low_power,bench_load_start_ns,679010
+jtp_low_power,bench_slot_cycles,31836
+jtp_low_power,cell_area_um2,1.01337e+06
+jtp_low_power,core_area_um2,3.32529e+06
+jtp_low_power,die_area_um2,3.39969e+06
+jtp_low_power,excepted_endpoints,182
+jtp_low_power,exceptions,12
+jtp_low_power,hold_slack_ns,0.083215
+jtp_low_power,max_delays_ns,9.76562
+jtp_low_power,period_ns,9.76562
+jtp_low_power,power_mw,16.0807
+jtp_low_power,setup_slack_ns,0.973422
+jtp_low_power,slot_lane_cycles,63672
+jtp_low_power,synth_cells,49855
+jtp_low_power,timed_endpoints,44540
+jtp_low_power,wire_length_um,3.4578e+06
