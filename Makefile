@@ -17,7 +17,6 @@ ECO_DIR ?= build/eco
 FINAL_DIR ?= build/final
 LIBERTY_DIR ?= $(CTS_DIR)/liberty
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 3
 SIGNOFF_FLAGS ?=
 IMAGEMAGICK ?= convert
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -179,40 +178,23 @@ early: $(PLACE_DIR)/jtp_placed.def
 	$(SIGNOFF) run signoff/jtp.toml --early $(PLACE_DIR)/jtp_placed.def
 
 # Continuous integration
-# Release 2.1's RTL is the one that changes, so its coverage and mutants run here, in the background beside the layout
-# steps, and the other releases' lock, design and bench checks run in a second background job. Release 1.0's coverage
-# and mutants, and release 2.0's placement and its checks, judge sources and layouts that no longer change: they left
-# CI to keep it within 20 minutes, and run in make signoff's full sign-offs.
-CI_JOBS := low_power benches
+# Release 2.2 is the only release that changes. Its lock, design, testbench, coverage and mutant checks run in the
+# background beside its placement, and the new tests must fail on release 2.1's RTL. Releases 1.0 to 2.1 are built and
+# signed off at commit 92dbf48, and their stages stay out of CI.
+CI_JOBS := bugfix
 
 ci:
-	$(MAKE) low-power-sources
+	$(MAKE) bugfix-sources
 	rm -f $(foreach job,$(CI_JOBS),build/signoff_ci_$(job).status)
-	{ $(SIGNOFF) run signoff/jtp_low_power.toml --only lock,design,bench,coverage,mutants -j 4 \
-		--out build/signoff_ci_low_power > build/signoff_ci_low_power.log 2>&1; \
-		echo $$? > build/signoff_ci_low_power.status; } &
-	{ $(SIGNOFF) run signoff/jtp.toml --only lock,design,bench -j 3 --out build/signoff_ci && \
-		$(SIGNOFF) run signoff/jtp_eco1.toml --only lock,design,bench -j 3 --out build/signoff_ci_eco1 && \
-		$(SIGNOFF) run signoff/jtp_eco2.toml --only lock,design -j 3 --out build/signoff_ci_eco2 && \
-		$(SIGNOFF) run signoff/jtp_eco3.toml --only lock,design,bench -j 3 --out build/signoff_ci_eco3 && \
-		$(SIGNOFF) run signoff/jtp_compact.toml --only lock,design,bench -j 3 --out build/signoff_ci_compact; \
-		echo $$? > build/signoff_ci_benches.status; } > build/signoff_ci_benches.log 2>&1 &
-	$(SIGNOFF) validate signoff/jtp_eco2.toml
-	$(SIGNOFF) validate signoff/jtp_metal_fix_trial.toml
-	$(SIGNOFF) validate signoff/jtp_eco3.toml
-	$(SIGNOFF) validate signoff/jtp_compact.toml
-	$(SIGNOFF) validate signoff/jtp_low_power.toml
-	$(MAKE) synth
-	$(MAKE) floorplan
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) low-power-spares
-	$(MAKE) low-power-floorplan-ci
-	$(MAKE) low-power-equivalence-placed
-	$(SIGNOFF) run signoff/jtp_low_power.toml --early $(LOW_POWER_SPARE_DIR)/jtp_placed.def
+	{ $(SIGNOFF) run signoff/jtp_bugfix.toml --only lock,design,bench,coverage,mutants -j 4 \
+		--out build/signoff_ci_bugfix > build/signoff_ci_bugfix.log 2>&1; \
+		echo $$? > build/signoff_ci_bugfix.status; } &
+	$(SIGNOFF) validate signoff/jtp_bugfix.toml
+	$(MAKE) bugfix-tests-unmended
+	$(MAKE) bugfix-spares
+	$(MAKE) bugfix-floorplan-ci
+	$(MAKE) bugfix-equivalence-placed
+	$(SIGNOFF) run signoff/jtp_bugfix.toml --early $(BUGFIX_SPARE_DIR)/jtp_placed.def
 	@status=0; for job in $(CI_JOBS); do \
 		while [ ! -s build/signoff_ci_$$job.status ]; do sleep 10; done; \
 		echo "ci: $$job:"; cat build/signoff_ci_$$job.log; \
@@ -220,67 +202,28 @@ ci:
 	done; exit $$status
 
 # Whole sign-off from the sources
-# Build every view of the six releases, start the six sign-off runs in the background as the
-# machine's cores and memory allow, run the project's own checks on each layout meanwhile, then wait for the sign-off
-# runs and take the equivalence and correlation steps that read their results. Every step runs even if another fails.
+# Build release 2.2 and, as the abstract that it must keep, release 2.1's layout, write release 2.2's views, start its
+# sign-off in the background, and run the project's own checks on the layout meanwhile. Then wait for the sign-off and
+# take the steps that read its extraction. Every step runs even if another fails.
 # Keep the sign-off command off the lines that hold $(MAKE), since make -n runs those lines.
-SIGNOFF_STEPS := views eco1_views eco2_views eco3_views compact_views low_power_views metal_fix_trial own_checks \
-	eco1_checks eco2_checks eco3_checks compact_checks low_power_checks signoff eco1_signoff eco2_signoff eco3_signoff \
-	compact_signoff low_power_signoff metal_fix_signoff correlation eco1_equivalence eco1_correlation eco2_equivalence \
-	eco2_correlation eco3_equivalence eco3_correlation compact_equivalence compact_correlation low_power_equivalence \
-	low_power_correlation
-SIGNOFF_RUNS := low_power_signoff:jtp_low_power compact_signoff:jtp_compact signoff:jtp eco1_signoff:jtp_eco1 \
-	eco2_signoff:jtp_eco2 eco3_signoff:jtp_eco3
+SIGNOFF_STEPS := bugfix_views bugfix_checks bugfix_tests_unmended bugfix_signoff bugfix_equivalence bugfix_correlation \
+	bugfix_gate_enables
+SIGNOFF_THREADS ?= 8
 
-# Sign-off runs at a time: the cores left beside the own checks' simulations, and the memory, at about 7 GB a run
-CHECK_THREADS ?= 4
-SIGNOFF_RUN_GB ?= 7
-SIGNOFF_SLOTS ?= $(shell cores=$$(nproc); memory=$$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo); \
-	by_cores=$$(( (cores - $(CHECK_THREADS)) / $(SIGNOFF_CORES) )); by_memory=$$(( memory / $(SIGNOFF_RUN_GB) )); \
-	slots=$$(( by_cores < by_memory ? by_cores : by_memory )); echo $$(( slots < 1 ? 1 : slots )))
-
-signoff: gds eco1 eco2 eco3 compact low-power
-	rm -f $(addprefix $(FINAL_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
-	$(MAKE) --no-print-directory views; echo $$? > $(FINAL_DIR)/views.status
-	$(MAKE) --no-print-directory eco1-views; echo $$? > $(FINAL_DIR)/eco1_views.status
-	$(MAKE) --no-print-directory eco2-views; echo $$? > $(FINAL_DIR)/eco2_views.status
-	$(MAKE) --no-print-directory eco3-views; echo $$? > $(FINAL_DIR)/eco3_views.status
-	$(MAKE) --no-print-directory compact-views; echo $$? > $(FINAL_DIR)/compact_views.status
-	$(MAKE) --no-print-directory low-power-views; echo $$? > $(FINAL_DIR)/low_power_views.status
-	$(MAKE) --no-print-directory metal-fix-trial; echo $$? > $(FINAL_DIR)/metal_fix_trial.status
-	@echo "signoff: $(words $(SIGNOFF_RUNS)) sign-off runs, at most $(SIGNOFF_SLOTS) at a time at $(SIGNOFF_CORES) threads each"
-	{ for run in $(SIGNOFF_RUNS); do \
-		while [ "$$(jobs -r | wc -l)" -ge $(SIGNOFF_SLOTS) ]; do sleep 20; done; \
-		step=$${run%%:*}; name=$${run#*:}; echo "signoff: $$(date +%T) starting $$name"; \
-		{ $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(FINAL_DIR)/$$step.log 2>&1; \
-			echo $$? > $(FINAL_DIR)/$$step.status; } & \
-	done; wait; } &
-	$(MAKE) --no-print-directory own-checks; echo $$? > $(FINAL_DIR)/own_checks.status
-	$(MAKE) --no-print-directory eco1-checks; echo $$? > $(FINAL_DIR)/eco1_checks.status
-	$(MAKE) --no-print-directory eco2-checks; echo $$? > $(FINAL_DIR)/eco2_checks.status
-	$(MAKE) -k --no-print-directory eco3-checks eco3-checks-bad; echo $$? > $(FINAL_DIR)/eco3_checks.status
-	$(MAKE) -k --no-print-directory compact-checks compact-checks-bad; echo $$? > $(FINAL_DIR)/compact_checks.status
-	$(MAKE) -k --no-print-directory low-power-checks low-power-checks-bad; echo $$? > $(FINAL_DIR)/low_power_checks.status
-	@for run in $(SIGNOFF_RUNS); do \
-		step=$${run%%:*}; \
-		while [ ! -s $(FINAL_DIR)/$$step.status ]; do sleep 20; done; \
-		echo "$$step:"; tail -n 40 $(FINAL_DIR)/$$step.log; \
-	done
-	$(SIGNOFF) run signoff/jtp_metal_fix_trial.toml --only frozen,equiv,routing -j $(SIGNOFF_CORES) \
-		--out build/signoff_metal_fix_trial; echo $$? > $(FINAL_DIR)/metal_fix_signoff.status
-	$(MAKE) --no-print-directory correlation; echo $$? > $(FINAL_DIR)/correlation.status
-	$(MAKE) --no-print-directory eco1-equivalence; echo $$? > $(FINAL_DIR)/eco1_equivalence.status
-	$(MAKE) --no-print-directory eco1-correlation; echo $$? > $(FINAL_DIR)/eco1_correlation.status
-	$(MAKE) --no-print-directory eco2-equivalence; echo $$? > $(FINAL_DIR)/eco2_equivalence.status
-	$(MAKE) --no-print-directory eco2-correlation; echo $$? > $(FINAL_DIR)/eco2_correlation.status
-	$(MAKE) --no-print-directory eco3-equivalence; echo $$? > $(FINAL_DIR)/eco3_equivalence.status
-	$(MAKE) --no-print-directory eco3-correlation; echo $$? > $(FINAL_DIR)/eco3_correlation.status
-	$(MAKE) --no-print-directory compact-equivalence; echo $$? > $(FINAL_DIR)/compact_equivalence.status
-	$(MAKE) --no-print-directory compact-correlation; echo $$? > $(FINAL_DIR)/compact_correlation.status
-	$(MAKE) --no-print-directory low-power-equivalence; echo $$? > $(FINAL_DIR)/low_power_equivalence.status
-	$(MAKE) --no-print-directory low-power-correlation; echo $$? > $(FINAL_DIR)/low_power_correlation.status
-	@for step in $(SIGNOFF_STEPS); do echo "$$step exit $$(cat $(FINAL_DIR)/$$step.status)"; done
-	@for step in $(SIGNOFF_STEPS); do test "$$(cat $(FINAL_DIR)/$$step.status 2>/dev/null)" = 0 || exit 1; done
+signoff:
+	rm -f $(addprefix $(BUGFIX_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
+	$(MAKE) -j 2 --no-print-directory low-power-final bugfix
+	$(MAKE) --no-print-directory bugfix-views; echo $$? > $(BUGFIX_DIR)/bugfix_views.status
+	{ $(SIGNOFF) run signoff/jtp_bugfix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUGFIX_DIR)/bugfix_signoff.log 2>&1; \
+		echo $$? > $(BUGFIX_DIR)/bugfix_signoff.status; } &
+	$(MAKE) -k --no-print-directory bugfix-checks bugfix-checks-bad; echo $$? > $(BUGFIX_DIR)/bugfix_checks.status
+	$(MAKE) --no-print-directory bugfix-tests-unmended; echo $$? > $(BUGFIX_DIR)/bugfix_tests_unmended.status
+	@while [ ! -s $(BUGFIX_DIR)/bugfix_signoff.status ]; do sleep 20; done; tail -n 40 $(BUGFIX_DIR)/bugfix_signoff.log
+	$(MAKE) --no-print-directory bugfix-equivalence; echo $$? > $(BUGFIX_DIR)/bugfix_equivalence.status
+	$(MAKE) --no-print-directory bugfix-correlation; echo $$? > $(BUGFIX_DIR)/bugfix_correlation.status
+	$(MAKE) --no-print-directory bugfix-gate-enables; echo $$? > $(BUGFIX_DIR)/bugfix_gate_enables.status
+	@for step in $(SIGNOFF_STEPS); do echo "$$step exit $$(cat $(BUGFIX_DIR)/$$step.status)"; done
+	@for step in $(SIGNOFF_STEPS); do test "$$(cat $(BUGFIX_DIR)/$$step.status 2>/dev/null)" = 0 || exit 1; done
 
 FORCE:
 
@@ -742,6 +685,12 @@ include tools/low_power.mk
 include flow/low_power/flow.mk
 include flow/low_power/checks.mk
 include tools/activity.mk
+
+# Release 2.2: release 2.1 with five faults mended, level jtp_bugfix
+include eco/bugfix.mk
+include tools/bugfix.mk
+include flow/bugfix/flow.mk
+include flow/bugfix/checks.mk
 
 # The kit's extra DRC rules, once on the release 1.3 GDS and once on the release 2.0 GDS, as for release 1.2
 # The layouts are no prerequisites, so that the run never sets off a rebuild of a released layout.
