@@ -691,6 +691,7 @@ include eco/bugfix.mk
 include tools/bugfix.mk
 include flow/bugfix/flow.mk
 include flow/bugfix/checks.mk
+include eco/bugfix_tb_bad.mk
 
 # The kit's extra DRC rules, once on the release 1.3 GDS and once on the release 2.0 GDS, as for release 1.2
 # The layouts are no prerequisites, so that the run never sets off a rebuild of a released layout.

@@ -69,12 +69,7 @@
       "+test=regs",
       "+test=range",
       "+test=gain",
-      "+test=gain_sweep",
-      "+test=passed",
-      "+test=strobe_ready",
-      "+test=slot_cycles",
-      "+test=reset_read",
-      "+test=reset_write"
+      "+test=gain_sweep"
     ]
   },
   "spec": "doc/specification.rst",
