@@ -64,7 +64,7 @@ SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g
 	$(foreach memory,$(KIT_MEMORIES),$(KIT_REF)/sg13g2_sram/verilog/$(memory).v) \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_RUN = timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim --threads 4 --build-threads 4 -DFUNCTIONAL --timescale 1ns/1ps
-SIM_NETLIST_RUN = $(SIM_RUN) -nospecify -DNETLIST
+SIM_NETLIST_RUN = $(SIM_RUN) -nospecify
 PIN_LIBERTY = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach memory,$(KIT_MEMORIES),$(KIT_LIB)/$(memory)_slow_1p08V_125C.lib)
 POWER_LIBERTY = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach memory,$(KIT_MEMORIES),$(KIT_LIB)/$(memory)_typ_1p20V_25C.lib)
 
