@@ -179,7 +179,8 @@ early: $(PLACE_DIR)/jtp_placed.def
 
 # Continuous integration
 # Release 2.2 is the only release that changes. Its lock, design, testbench, coverage and mutant checks run in the
-# background beside its placement, and the new tests must fail on release 2.1's RTL. Releases 1.0 to 2.1 are built and
+# background beside its placement, and the new tests must fail on release 2.1's RTL and pass with the crossing watcher
+# on its own. Releases 1.0 to 2.1 are built and
 # signed off at commit 92dbf48, and their stages stay out of CI.
 CI_JOBS := bugfix
 
@@ -191,6 +192,7 @@ ci:
 		echo $$? > build/signoff_ci_bugfix.status; } &
 	$(SIGNOFF) validate signoff/jtp_bugfix.toml
 	$(MAKE) bugfix-tests-unmended
+	$(MAKE) bugfix-crossing-watch
 	$(MAKE) bugfix-spares
 	$(MAKE) bugfix-floorplan-ci
 	$(MAKE) bugfix-equivalence-placed
@@ -206,7 +208,7 @@ ci:
 # sign-off in the background, and run the project's own checks on the layout meanwhile. Then wait for the sign-off and
 # take the steps that read its extraction. Every step runs even if another fails.
 # Keep the sign-off command off the lines that hold $(MAKE), since make -n runs those lines.
-SIGNOFF_STEPS := bugfix_views bugfix_checks bugfix_tests_unmended bugfix_signoff bugfix_equivalence bugfix_correlation \
+SIGNOFF_STEPS := bugfix_views bugfix_checks bugfix_tests_unmended bugfix_crossing_watch bugfix_signoff bugfix_equivalence bugfix_correlation \
 	bugfix_gate_enables
 SIGNOFF_THREADS ?= 8
 
@@ -218,6 +220,7 @@ signoff:
 		echo $$? > $(BUGFIX_DIR)/bugfix_signoff.status; } &
 	$(MAKE) -k --no-print-directory bugfix-checks bugfix-checks-bad; echo $$? > $(BUGFIX_DIR)/bugfix_checks.status
 	$(MAKE) --no-print-directory bugfix-tests-unmended; echo $$? > $(BUGFIX_DIR)/bugfix_tests_unmended.status
+	$(MAKE) --no-print-directory bugfix-crossing-watch; echo $$? > $(BUGFIX_DIR)/bugfix_crossing_watch.status
 	@while [ ! -s $(BUGFIX_DIR)/bugfix_signoff.status ]; do sleep 20; done; tail -n 40 $(BUGFIX_DIR)/bugfix_signoff.log
 	$(MAKE) --no-print-directory bugfix-equivalence; echo $$? > $(BUGFIX_DIR)/bugfix_equivalence.status
 	$(MAKE) --no-print-directory bugfix-correlation; echo $$? > $(BUGFIX_DIR)/bugfix_correlation.status

@@ -27,7 +27,7 @@
      note($sformatf("rst_n asserted for %0d cycles", length));
      repeat (length) @(posedge clk);
      #1;
-@@ -2652,6 +2657,636 @@
+@@ -2652,6 +2657,577 @@
      check_window(s, 64);
    endtask
  
@@ -363,11 +363,13 @@
 +    end
 +  endtask
 +
-+  // Register crossing under each reset alone. The monitors are armed only while a sweep trial runs.
++  // Register crossing under each reset alone
++  // The watcher of the crossing inside the block (tb/crossing_watch.sv) runs as a second top where a check asks for
++  // it, sets crossing_probes and reports into the flags below. The bench itself stays on the ports.
++  bit          crossing_probes = 1'b0;
 +  bit          crossing_watch = 1'b0;
-+  bit          held_watch = 1'b0;
++  bit          trial_in_window = 1'b0;
 +  bit          held_changed = 1'b0;
-+  bit          response_watch = 1'b0;
 +  bit          response_changed = 1'b0;
 +  bit          watch_write = 1'b0;
 +  logic [15:0] watch_address = '0;
@@ -377,61 +379,6 @@
 +  int          held_trials = 0;
 +  int          response_trials = 0;
 +
-+  // The probes reach into the RTL hierarchy. Define NETLIST when the dut is a netlist, whose flattened names they
-+  // cannot reach, and the sweeps then check the port alone.
-+`ifndef NETLIST
-+  localparam bit CROSSING_PROBES = 1'b1;
-+
-+  // Held request fields, from the rise of request until the core captures them
-+  always @(posedge dut.u_regport.request)
-+    if (crossing_watch)
-+      held_watch = 1'b1;
-+
-+  always @(dut.u_regport.request_write or dut.u_regport.request_addr or dut.u_regport.request_wdata)
-+    if (held_watch && {dut.u_regport.request_write, dut.u_regport.request_addr, dut.u_regport.request_wdata} !==
-+        {watch_write, watch_address, watch_wdata} && !held_changed) begin
-+      held_changed = 1'b1;
-+      if (held_trials == 0)
-+        fail($sformatf("request fields changed to write %0d address %04h data %08h before the core's capture (%s)",
-+                       dut.u_regport.request_write, dut.u_regport.request_addr, dut.u_regport.request_wdata,
-+                       watch_reset));
-+    end
-+
-+  // End the watch at the capture, or once the request has gone without reaching the core
-+  always @(posedge clk)
-+    if (held_watch) begin
-+      if (dut.u_regs.capture) begin
-+        held_watch = 1'b0;
-+        if (!held_changed && {dut.u_regport.request_write, dut.u_regport.request_addr, dut.u_regport.request_wdata} !==
-+            {watch_write, watch_address, watch_wdata}) begin
-+          held_changed = 1'b1;
-+          if (held_trials == 0)
-+            fail($sformatf("core captured write %0d address %04h data %08h (%s)", dut.u_regport.request_write,
-+                           dut.u_regport.request_addr, dut.u_regport.request_wdata, watch_reset));
-+        end
-+      end else if (!dut.u_regport.request && !dut.u_regs.u_sync_request.stage1 && !dut.u_regs.request_sync) begin
-+        held_watch = 1'b0;
-+      end
-+    end
-+
-+  // Read data, from the core's acknowledge until the port finishes with them
-+  always @(posedge dut.u_regs.acknowledge)
-+    if (crossing_watch && dut.u_regport.request)
-+      response_watch = 1'b1;
-+
-+  always @(negedge dut.u_regport.request)
-+    response_watch = 1'b0;
-+
-+  always @(dut.u_regs.response_rdata)
-+    if (response_watch && dut.u_regs.response_rdata !== watch_rdata && !response_changed) begin
-+      response_changed = 1'b1;
-+      if (response_trials == 0)
-+        fail($sformatf("read data changed from %08h to %08h before the port's finish (%s)", watch_rdata,
-+                       dut.u_regs.response_rdata, watch_reset));
-+    end
-+`else
-+  localparam bit CROSSING_PROBES = 1'b0;
-+`endif
 +
 +  function automatic string reset_name(bit port_reset);
 +    string name = "rst_n";
@@ -463,6 +410,7 @@
 +    in_window = 1'b0;
 +    held_changed = 1'b0;
 +    response_changed = 1'b0;
++    trial_in_window = 1'b0;
 +
 +    @(negedge reg_clk);
 +    crossing_watch = 1'b1;
@@ -474,12 +422,6 @@
 +    fork
 +      begin
 +        #(REG_PERIOD / 2.0 + delay);
-+`ifndef NETLIST
-+        if (write)
-+          in_window = dut.u_regs.u_sync_request.stage1 && !dut.u_regs.access && !dut.u_regs.acknowledge;
-+        else
-+          in_window = dut.u_regs.acknowledge && dut.u_regport.request;
-+`endif
 +        if (port_reset) begin
 +          reg_rst_n = 1'b0;
 +          if (write)
@@ -517,8 +459,7 @@
 +    repeat (4) @(negedge reg_clk);
 +    wait_cycles(4);
 +    crossing_watch = 1'b0;
-+    held_watch = 1'b0;
-+    response_watch = 1'b0;
++    in_window = trial_in_window;
 +    if (held_changed)
 +      held_trials++;
 +    if (response_changed)
@@ -564,8 +505,8 @@
 +
 +      note($sformatf("%s: %0d trials, %0d inside the window, %0d wrong reads, %0d with changed read data", name, trials,
 +                     hits, wrong, response_trials));
-+      if (!CROSSING_PROBES)
-+        note("no probes in a netlist build, so the window and the held values went unchecked");
++      if (!crossing_probes)
++        note("no crossing watcher in this run, so the window and the held values went unchecked");
 +      else if (hits < 3)
 +        fail($sformatf("the %s sweep met the read window in %0d trials only", name, hits));
 +      if (wrong != 0)
@@ -648,8 +589,8 @@
 +
 +      note($sformatf("%s: %0d trials, %0d inside the window, %0d writes performed, %0d with changed request fields",
 +                     name, trials, hits, written, held_trials));
-+      if (!CROSSING_PROBES)
-+        note("no probes in a netlist build, so the window and the held values went unchecked");
++      if (!crossing_probes)
++        note("no crossing watcher in this run, so the window and the held values went unchecked");
 +      else if (hits < 3)
 +        fail($sformatf("the %s sweep met the write window in %0d trials only", name, hits));
 +      if (wrong != 0)
@@ -664,7 +605,7 @@
    // Watchdog of six slot periods for the workload, seven for the range run and five for the rest
    initial begin
      string name;
-@@ -2668,6 +3303,23 @@
+@@ -2668,6 +3244,23 @@
      finish_bench();
    end
  
@@ -688,7 +629,7 @@
    // Run selection
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2677,22 +3329,38 @@
+@@ -2677,22 +3270,38 @@
      end
      note($sformatf("clk period %.6f ns", period_ns));
      case (test_name)
@@ -740,3 +681,94 @@
      endcase
      wait_cycles(100);
      finish_bench();
+--- /dev/null
++++ b/tb/crossing_watch.sv
+@@ -0,0 +1,88 @@
++// Register crossing watcher
++
++module jtp_crossing_watch;
++  bit held_watch = 1'b0;
++  bit response_watch = 1'b0;
++  bit write_window = 1'b0;
++  bit read_window = 1'b0;
++
++  initial jtp_tb.crossing_probes = 1'b1;
++
++  // Sample each window just after the clock edges that move it, so that a reset reads the window from before
++  // its own clearing
++  always @(posedge jtp_tb.clk) begin
++    #0.1;
++    write_window = jtp_tb.dut.u_regs.u_sync_request.stage1 && !jtp_tb.dut.u_regs.access &&
++                   !jtp_tb.dut.u_regs.acknowledge;
++    read_window = jtp_tb.dut.u_regs.acknowledge && jtp_tb.dut.u_regport.request;
++  end
++
++  always @(posedge jtp_tb.reg_clk) begin
++    #0.1;
++    read_window = jtp_tb.dut.u_regs.acknowledge && jtp_tb.dut.u_regport.request;
++  end
++
++  // Mark a trial whose reset meets its window
++  always @(negedge jtp_tb.rst_n or negedge jtp_tb.reg_rst_n)
++    if (jtp_tb.crossing_watch)
++      jtp_tb.trial_in_window = jtp_tb.watch_write ? write_window : read_window;
++
++  always @(negedge jtp_tb.crossing_watch) begin
++    held_watch = 1'b0;
++    response_watch = 1'b0;
++  end
++
++  // Held request fields, from the rise of request until the core captures them
++  always @(posedge jtp_tb.dut.u_regport.request)
++    if (jtp_tb.crossing_watch)
++      held_watch = 1'b1;
++
++  always @(jtp_tb.dut.u_regport.request_write or jtp_tb.dut.u_regport.request_addr or
++           jtp_tb.dut.u_regport.request_wdata)
++    if (held_watch && !jtp_tb.held_changed &&
++        {jtp_tb.dut.u_regport.request_write, jtp_tb.dut.u_regport.request_addr, jtp_tb.dut.u_regport.request_wdata} !==
++        {jtp_tb.watch_write, jtp_tb.watch_address, jtp_tb.watch_wdata}) begin
++      jtp_tb.held_changed = 1'b1;
++      if (jtp_tb.held_trials == 0)
++        jtp_tb.fail($sformatf("request fields changed to write %0d address %04h data %08h before the core's capture (%s)",
++                              jtp_tb.dut.u_regport.request_write, jtp_tb.dut.u_regport.request_addr,
++                              jtp_tb.dut.u_regport.request_wdata, jtp_tb.watch_reset));
++    end
++
++  // End the watch at the capture, or once the request has gone without reaching the core
++  always @(posedge jtp_tb.clk)
++    if (held_watch) begin
++      if (jtp_tb.dut.u_regs.capture) begin
++        held_watch = 1'b0;
++        if (!jtp_tb.held_changed &&
++            {jtp_tb.dut.u_regport.request_write, jtp_tb.dut.u_regport.request_addr,
++             jtp_tb.dut.u_regport.request_wdata} !== {jtp_tb.watch_write, jtp_tb.watch_address, jtp_tb.watch_wdata}) begin
++          jtp_tb.held_changed = 1'b1;
++          if (jtp_tb.held_trials == 0)
++            jtp_tb.fail($sformatf("core captured write %0d address %04h data %08h (%s)",
++                                  jtp_tb.dut.u_regport.request_write, jtp_tb.dut.u_regport.request_addr,
++                                  jtp_tb.dut.u_regport.request_wdata, jtp_tb.watch_reset));
++        end
++      end else if (!jtp_tb.dut.u_regport.request && !jtp_tb.dut.u_regs.u_sync_request.stage1 &&
++                   !jtp_tb.dut.u_regs.request_sync) begin
++        held_watch = 1'b0;
++      end
++    end
++
++  // Read data, from the core's acknowledge until the port finishes with them
++  always @(posedge jtp_tb.dut.u_regs.acknowledge)
++    if (jtp_tb.crossing_watch && jtp_tb.dut.u_regport.request)
++      response_watch = 1'b1;
++
++  always @(negedge jtp_tb.dut.u_regport.request)
++    response_watch = 1'b0;
++
++  always @(jtp_tb.dut.u_regs.response_rdata)
++    if (response_watch && !jtp_tb.response_changed && jtp_tb.dut.u_regs.response_rdata !== jtp_tb.watch_rdata) begin
++      jtp_tb.response_changed = 1'b1;
++      if (jtp_tb.response_trials == 0)
++        jtp_tb.fail($sformatf("read data changed from %08h to %08h before the port's finish (%s)", jtp_tb.watch_rdata,
++                              jtp_tb.dut.u_regs.response_rdata, jtp_tb.watch_reset));
++    end
++
++endmodule

@@ -1,4 +1,4 @@
-# Release 2.2 tests on the unmended RTL
+# Release 2.2 tests on the unmended RTL and the crossing watcher
 
 BUGFIX_UNMENDED_DIR ?= $(BUGFIX_DIR)/unmended
 
@@ -10,7 +10,12 @@ BUGFIX_UNMENDED_slot_cycles := slot_cycles: ERROR SLOT_CYCLES [0-9]*, expected [
 BUGFIX_UNMENDED_reset_read := reset_read: ERROR INFO read with rst_n asserted .* returns 00000000
 BUGFIX_UNMENDED_reset_write := reset_write: ERROR request fields changed to .* (reg_rst_n asserted
 
-.PHONY: bugfix-tests-unmended
+# The crossing watcher runs beside the testbench as a second top, because the sign-off's testbench must stay on the
+# ports, and zero-delay simulation shows the reg_rst_n fault at the ports only as a harmless read.
+BUGFIX_WATCHED_RUN = $(SIM_RUN) --top jtp_tb --top jtp_crossing_watch $(BUGFIX_SRC)/tb/jtp_tb.sv \
+	$(BUGFIX_SRC)/tb/crossing_watch.sv
+
+.PHONY: bugfix-tests-unmended bugfix-crossing-watch
 
 # Each new test must fail on release 2.1's RTL, which has the five faults, with its own error line
 bugfix-tests-unmended: $(BUGFIX_SRC)/.complete $(LOW_POWER_SRC)/.complete
@@ -24,4 +29,12 @@ bugfix-tests-unmended: $(BUGFIX_SRC)/.complete $(LOW_POWER_SRC)/.complete
 
 bugfix-test-unmended-%:
 	@test -n '$(BUGFIX_UNMENDED_$*)' || { echo "bugfix-tests-unmended: FAIL: no error line for $*"; exit 1; }
-	@$(call sim_reject,$(BUGFIX_UNMENDED_DIR)/$*.log,$(BUGFIX_UNMENDED_$*),$(SIM_RUN) --top jtp_tb $(BUGFIX_SRC)/tb/jtp_tb.sv $(LOW_POWER_SRC)/rtl/*.v $(SIM_MODELS) +test=$*)
+	@$(call sim_reject,$(BUGFIX_UNMENDED_DIR)/$*.log,$(BUGFIX_UNMENDED_$*),$(BUGFIX_WATCHED_RUN) $(LOW_POWER_SRC)/rtl/*.v $(SIM_MODELS) +test=$*)
+
+# The resets run with the watcher on the mended RTL: the crossing's words must hold, and each sweep must meet its window
+bugfix-crossing-watch: $(BUGFIX_SRC)/.complete
+	mkdir -p $(BUGFIX_UNMENDED_DIR)
+	@$(call sim_check,$(BUGFIX_UNMENDED_DIR)/crossing_watch.log,^BENCH PASS$$,$(BUGFIX_WATCHED_RUN) $(BUGFIX_SRC)/rtl/*.v $(SIM_MODELS) +test=resets)
+	@test "$$(grep -c ' trials, [1-9][0-9]* inside the window, ' $(BUGFIX_UNMENDED_DIR)/crossing_watch.log)" = 4 || \
+		{ echo "bugfix-crossing-watch: FAIL: a sweep met no window"; exit 1; }
+	@echo "bugfix-crossing-watch: the crossing held in every sweep of both resets"
