@@ -179,9 +179,8 @@ early: $(PLACE_DIR)/jtp_placed.def
 
 # Continuous integration
 # Release 2.2 is the only release that changes. Its lock, design, testbench, coverage and mutant checks run in the
-# background beside its placement, and the new tests must fail on release 2.1's RTL and pass with the crossing watcher
-# on its own. Releases 1.0 to 2.1 are built and
-# signed off at commit 92dbf48, and their stages stay out of CI.
+# background beside its placement. The new tests must fail on release 2.1's RTL, and the resets run must pass with the
+# crossing watcher. Releases 1.0 to 2.1 are built and signed off at commit 92dbf48, and their stages stay out of CI.
 CI_JOBS := bugfix
 
 ci:
