@@ -418,7 +418,7 @@ each reset pin to its synchronizer is held to one core period, and no hold check
        front end keeps its state.
    * - ``reg_rst_n``
      - Holds ``reg_ack`` and ``reg_rdata`` at 0 and ignores requests. The core, its registers, streams and
-       slots go on unaffected.
+       slots go on unaffected. reg_clk may stop, or start after clk, while ``reg_rst_n`` is low.
 
 The core leaves reset at the second rising edge of clk after ``rst_n`` rises, and the register port at
 the second rising edge of reg_clk after ``reg_rst_n`` rises. *jtp interface*, "Resets", gives every case.
@@ -676,6 +676,48 @@ of 968) with two lockup latches. Their order is the level's own, so make scan pa
 netlist and chain file (``build/low_power/spares/chains.txt``), not from release 2.0's. The views go in
 ``views/release_2.1/`` (``jtp.lef``, ``jtp_slow.lib``, ``jtp_typ.lib`` and ``jtp_fast.lib``). They name the
 cell ``jtp`` as every release does, so keep them out of any library that holds another release's views.
+
+Release 2.2
+-----------
+
+Release 2.2 mends five faults that releases 1.0 to 2.1 all carry, and it replaces release 2.1 in the chip
+under the same abstract. Its die, pin shapes, pin order, supply straps and LEF are release 2.1's, but for
+the pins' antenna figures. Registers, ports and INFO.REVISION (1) are unchanged, so software cannot tell
+release 2.2 from release 2.1 by reading the block. Track the release on the chip's own records instead.
+
+These are the changes that the front end and software see:
+
+- A ready slot at diff 128 is discarded (DISCARD), as every diff from 128 to 255 is. Earlier releases
+  kept it for 128 strobes, and the slots after it could then underrun.
+- chip_slot_ready is high in the first cycle in which a ready slot with diff 0 waits, so a slot strobe in
+  the cycle after the slot became ready puts it on air. In earlier releases that strobe was an underrun
+  and the slot was discarded.
+- SLOT_CYCLES counts to the ready cycle, both cycles counted, and reads one less than in earlier releases.
+- A read cut by rst_n returns the register's value, from the access performed before the reset or from
+  one performed again after it. Its acknowledge can reach you during the reset. Earlier releases could
+  return 0 or a mix of old and cleared bits.
+- A write cut by reg_rst_n takes effect as written or not at all. In earlier releases it could become a
+  write of other data to another register.
+
+The figures below come from run 36, the layout of release 2.2 in the working tree and its sign-off
+checks.
+
+=============================================  ==========================  ==========================
+Figure                                         Release 2.1 (run 34)        Release 2.2 (run 36)
+=============================================  ==========================  ==========================
+Power, typical corner, whole workload          16.08 mW                    15.84 mW
+Idle / full load, typical corner               1.647 / 12.958 mW (12.7%)   1.561 / 12.718 mW (12.3%)
+Setup / hold slack, sign-off                   +0.973 / +0.083 ns          +1.181 / +0.079 ns
+Clock latency over every clk sink, slow        1.952 ns, skew 0.375 ns     2.002 ns, skew 0.481 ns
+Clock latency over every clk sink, fast        0.969 ns, skew 0.214 ns     0.969 ns, skew 0.271 ns
+Static IR drop                                 0.032% on VDD, 0.035% VSS   0.030% on VDD, 0.041% VSS
+=============================================  ==========================  ==========================
+
+The flop count is release 2.1's, 7,746, and the eight chains have its lengths (969, 969 and six of 968)
+with two lockup latches. The 79 flops that hold the words crossing between the clocks (the request's
+write flag, address bits 15 to 2 and write data, and the read data) have no reset. The chain order is the level's own, so make scan patterns from release
+2.2's netlist and chain file (``build/bugfix/spares/chains.txt``). The views go in ``views/release_2.2/``
+(``jtp.lef``, ``jtp_slow.lib``, ``jtp_typ.lib`` and ``jtp_fast.lib``).
 
 Known limits
 ------------

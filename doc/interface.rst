@@ -210,7 +210,8 @@ you read. LANES is 2 in this design.
      - SLOT_CYCLES
      - RO
      - [31:0] processing cycles of the last processed slot, from the cycle its
-       first estimate word was accepted to the cycle it became ready
+       first estimate word was accepted to the cycle it became ready, both
+       counted
    * - 0x010
      - STROBE_COUNT
      - RW
@@ -309,6 +310,8 @@ are ignored.
 
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. DROP_MASK,
 SLOT_NUMBER, SLOT_CYCLES and GAIN change in the cycle a slot becomes ready.
+A bit that is set, or a field that changes, in a cycle reads its new value
+from the next cycle.
 DROP and SAT are set in that cycle at the latest, and may be set earlier,
 during the factor or the solve. FRAME is set by the cycle after the stream's last word at
 the latest. SAT tells you that the slot's chips differ from zero forcing,
@@ -353,8 +356,8 @@ stronger, because the energy is measured after the Gram scaling by 2^-s. A low
 g (a low eg) marks an ill-conditioned user set, one close to setting
 STATUS.SAT, only against slots with the same amplitude, symbol level and
 channel scaling. Symbols at twice the level give eg one lower and, apart from
-rounding, the same G. Channels at four times the amplitude give the same G and
-eg two lower. A slot whose energy is 0, such as one with every user
+rounding, the same G. Channels at four times the amplitude give, apart from
+rounding, the same G and eg two lower. A slot whose energy is 0, such as one with every user
 dropped, gives G = 0 and eg = 0. For example, a read of 0x057F38CC gives
 slot 5, eg = -1 and G = 14540, so g = 14540 x 2^-16 = 0.222. The formulas
 and the range of eg are derived in *jtp joint-transmission precoder:
@@ -466,7 +469,8 @@ intake starts when all of these hold:
 
 * CONTROL.ENABLE is 1,
 * PENDING is 1,
-* one bank is wholly free.
+* one bank is wholly free,
+* no other slot is in intake or processing (STATUS.BUSY is 0).
 
 In that cycle the pending set is taken into the bank (TAKEN set, PENDING
 cleared), and est_ready and sym_ready rise together within 8 clk cycles. Each
@@ -506,7 +510,7 @@ Processing and ready
 After both last words, the block processes the slot without further input
 and the slot becomes ready. The processing cycles (SLOT_CYCLES) count from the
 cycle in which the first estimate word was accepted to the cycle the slot
-becomes ready. For K = 8 with both streams offered at full rate, they must not
+becomes ready, both counted. For K = 8 with both streams offered at full rate, they must not
 exceed 96,000/LANES (48,000).
 
 A ready slot with number N is compared with STROBE_COUNT modulo 256 as
@@ -526,10 +530,11 @@ A ready slot with number N is compared with STROBE_COUNT modulo 256 as
      - waits
    * - 128 to 255
      - passed
-     - discarded at once, its bank freed, DISCARD set
+     - discarded in the first cycle in which it waits with this diff, its
+       bank freed, DISCARD set
 
-chip_slot_ready is registered. It is high in every cycle that follows a cycle
-in which a ready slot with diff 0 waits.
+chip_slot_ready is high exactly in the cycles in which a ready slot with diff 0
+waits, the cycle of the strobe that puts it on air included.
 
 Slot strobe and chips
 ---------------------
@@ -540,14 +545,16 @@ N + 1 at the end of its cycle. The strobe does the following, in this order:
 1. A slot on air is ended at once and its bank freed.
 2. If a ready slot has number N, it goes on air. Otherwise UNDERRUN is set,
    and chip_valid stays low with chip_data 0 until the next slot strobe.
+   With two such slots, either one goes on air (order free), and the other is
+   discarded in step 3.
 3. A ready slot that has passed, compared with the new count, is discarded
    (DISCARD set), and a newer one waits.
 
 On air, the chip strobe in the same cycle as the slot strobe is chip 0, and
 each following chip strobe makes the next chip up to chip 863. The chip of a
 chip strobe in cycle t is presented in cycle t + 76, with chip_valid high for
-that one cycle. chip_data is 0 whenever chip_valid is 0. After chip 863 is
-presented the bank is freed, and chip strobes are ignored until the next slot
+that one cycle. chip_data is 0 whenever chip_valid is 0. In the cycle after
+chip 863 is presented, the bank is freed, and chip strobes are ignored until the next slot
 strobe. Because chip strobes come at least 80 cycles apart, no chip is in
 progress when the next slot strobe arrives with its chip strobe.
 
@@ -587,8 +594,7 @@ Requests that meet
        the slot with number N as usual. STROBE_COUNT takes the written value,
        not N + 1, and waiting slots are judged against it as in the next case.
    * - STROBE_COUNT write after which a waiting slot has passed
-     - The slot is discarded (DISCARD set), either at once or at the next slot
-       strobe (order free).
+     - The slot is discarded in the cycle after the write (DISCARD set).
    * - A slot becomes ready in the cycle of the strobe with its number
      - Order free. The slot goes on air from that strobe, or the strobe is an
        underrun and the slot is discarded.
@@ -642,8 +648,9 @@ act directly.
        chip_data is 0. Strobes and stream words are ignored. A register
        request is not acknowledged, waits, and is performed after the reset
        ends. An access whose acknowledge has not reached the host when rst_n
-       asserts may be performed again after the reset (order free). The
-       register-port front end keeps its state.
+       asserts may be performed again after the reset (order free). Its
+       acknowledge can reach you during the reset, with the data of that
+       access. The register-port front end keeps its state.
    * - reg_rst_n alone
      - reg_ack and reg_rdata are 0 and requests are ignored. The core, its
        registers, streams and slots go on unaffected, and LOST and the unread

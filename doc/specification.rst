@@ -282,8 +282,8 @@ A is TX_AMPLITUDE. The gain of the slot is ``g = G * 2^(eg - 15)``, which is
 between 2^14 and 2^15, so G is a mantissa between A/2 and A and the size of g
 is carried by eg. g falls as the forward-solve energy rises. The energy is
 measured on the Gram matrix scaled by 2^-s, so the channel strength enters g
-through s as well: channels at four times the amplitude raise s by 4 and give
-the same G with eg two lower (cases ``amp_weak`` and ``amp_strong``). A low g
+through s as well: channels at four times the amplitude raise s by 4 and give,
+apart from rounding, the same G and eg two lower (cases ``amp_weak`` and ``amp_strong``). A low g
 therefore marks an ill-conditioned user set, one close to setting STATUS.SAT,
 only against slots with the same amplitude, symbol level and s. Symbols at
 twice the level give eg one lower and, apart from the rounding of y, the
@@ -423,7 +423,9 @@ saturates when the users' channel energies lie within 9 dB of each other. At
 with the symbols and not with A, so only a lower symbol level widens this
 range. The drop threshold T does not protect against this, because it
 compares D with full scale and not with the strongest user. In the late_path
-case the first chip of each field clips unless A is lowered to 0x1000.
+case the first chip of each field clips unless A is lowered to 0x1000. Other
+channels with a strong late path can still clip at 0x1000, and no status bit
+shows clipping in the spreader.
 
 
 Memories
@@ -523,7 +525,7 @@ The processing of one slot, from its first accepted estimate word to READY,
 must take at most 96,000/LANES cycles and never more than the 69,120 cycles of
 a slot (675 us at 102.4 MHz). With LANES = 2 the limit is 48,000 cycles. The
 budget for K = 8, with both streams offered at full rate, is 45,000 cycles,
-control included, which leaves 6% of the limit. The RTL takes 31,836 cycles,
+control included, which leaves 6% of the limit. The RTL takes 31,835 cycles,
 34% under the limit.
 
 .. list-table::
@@ -559,11 +561,11 @@ control included, which leaves 6% of the limit. The RTL takes 31,836 cycles,
      - 8,544 MACs and reciprocal products, one field per lane
    * - Control
      - 1,500
-     - 4
+     - 3
      - phase hand-overs
    * - Total
      - 45,000
-     - 31,836
+     - 31,835
      - FIGURE slot_cycles of the testbench's workload run
 
 The RTL column counts cycles from start to done of each unit in the unit

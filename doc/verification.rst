@@ -59,15 +59,14 @@ Checks in every run
        vector. chip_valid is low at every other time, with chip_data 0.
    * - chip_slot_ready
      - High exactly while a slot whose intake is complete and whose number is
-       STROBE_COUNT waits, with one cycle of delay after a strobe or a
-       STROBE_COUNT write. It is high in the cycle of the strobe that puts
+       STROBE_COUNT waits. It is high in the cycle of the strobe that puts
        its slot on air.
    * - Register port
      - reg_ack rises only while reg_req is high and falls only after reg_req
        has fallen (reg_rst_n aside), within 8 reg_clk cycles each way while
        the core runs. reg_rdata is 0 while reg_ack is low, reg_ack is low
-       while reg_rst_n is asserted, and no request is acknowledged while the
-       core is held in reset.
+       while reg_rst_n is asserted, and no request that the core has not
+       performed is acknowledged while the core is held in reset.
 
 Slot results
 ------------
@@ -258,7 +257,7 @@ On a loaded machine the same runs take up to about 9 s together.
    * - slot_cycles
      - workload
      - worst slot, from its first estimate word accepted to chip_slot_ready
-     - 31,836 (work0, K = 8)
+     - 31,835 (work0, K = 8)
    * - lanes
      - workload
      - INFO[3:0]
@@ -759,3 +758,85 @@ pair would overwrite a value that is still to be read, and the chips would show 
 the chip bus reloads zero between chips and the gate of ``symbol_next`` reloads a word that is never read
 before its own load, so both change power alone and would survive. Such survivors are listed here rather
 than answered, because the testbench of release 2.1 stays locked.
+
+Release 2.2
+-----------
+
+Release 2.2 mends five faults of the RTL that every earlier release shares, and its testbench is release
+2.1's with five new tests (``eco/bugfix_tb.patch`` on release 2.1's sources in ``build/bugfix/src``). The
+sign-off allows twelve testbench runs, so each new test runs at the end of the existing run that is
+closest to it, from both resets again. You can also run each one alone with its own ``+test`` name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Test
+     - In run
+     - What it does and checks
+   * - passed
+     - underrun
+     - STROBE_COUNT 0xAE, a K = 1 slot numbered 0x2E (diff 128) and one numbered 0x2D (diff 127). The first
+       must read STATUS 0x002E0009, discarded, and the second 0x002D0001, waiting, and go on air later with
+       64 bit-exact chips. Then a slot waits at diff 3, STROBE_COUNT is written to leave it at diff 128 and
+       a strobe follows: DISCARD must be set, and chip_slot_ready must stay low when the slot's own number
+       is written back. The same at diff 127 must wait and go on air.
+   * - strobe_ready
+     - underrun
+     - A slot strobe with its chip strobe in the cycle after the ready cycle (R+1), and in a second slot
+       at R+2. chip_slot_ready must be low in R and high in R+1, each strobe must put its slot on air with
+       chip 0 presented 76 cycles after it and 64 chips bit-exact, and neither UNDERRUN nor DISCARD may
+       be set.
+   * - slot_cycles
+     - regs
+     - Nine one_user slots whose first estimate word is accepted in a chosen cycle A. SLOT_CYCLES must be
+       R - A + 1 for each.
+   * - reset_read
+     - resets
+     - INFO read with rst_n alone (6 cycles), then reg_rst_n alone (3 reg_clk cycles), asserted from 24 to
+       126 ns after the port raises its request, in 2 ns steps, with reg_req held through the reset. The
+       host must read 0x4A540102 every time.
+   * - reset_write
+     - resets
+     - 0xFFFFFFFF written to CODE_5 with reg_rst_n alone and then rst_n alone, asserted from 3 ns before
+       to 33 ns after the port's request rises, in 1 ns steps. CODE_5 must read 0xFFFFFFFF or its old
+       value, and CONTROL, STATUS, STROBE_COUNT and the other eleven staging registers must keep theirs.
+
+The ready cycle R is found at the register port alone, without chip_slot_ready. The read latency is
+measured first, by moving a timed slot strobe across a STROBE_COUNT read, and a STATUS read is then moved
+one cycle at a time across the ready cycle. Both rely on a read placed at a fixed phase of clk having a
+fixed latency, and on one case taking the same number of cycles in every slot.
+
+A zero-delay simulation shows fault 5 at the ports only as a harmless read, so the crossing inside the
+block is watched by ``tb/crossing_watch.sv``, a second top beside the testbench. The testbench itself
+stays on the ports, as the sign-off requires. With the watcher, ``u_regport.request_write``,
+``request_addr`` and ``request_wdata`` must not change from the rise of ``request`` until the core
+captures them, and ``u_regs.response_rdata`` must not change from the core's acknowledge until the port
+finishes. The watcher also marks each trial whose reset fell inside that window, and a sweep with fewer
+than three such trials fails. ``make bugfix-crossing-watch`` runs the resets run with the watcher on the
+mended RTL, and the sweeps met their windows in 43 and 43 read trials and 20 and 19 write trials. Without
+the watcher, as in the sign-off, the two tests check the ports alone. Each reset has one length in the
+sweeps, and the phase of clk against reg_clk drifts from trial to trial rather than being swept.
+
+``make bugfix-tests-unmended`` runs each new test with the watcher on release 2.1's RTL and requires it to
+fail with its own error line:
+
+================  ===============================================================================
+Test              Error line on release 2.1's RTL
+================  ===============================================================================
+passed            ``passed: ERROR ... at diff 128 was kept: STATUS 002e0001, expected 002e0009``
+strobe_ready      ``strobe_ready: ERROR chip_slot_ready low in the cycle after ... became ready``
+slot_cycles       ``slot_cycles: ERROR SLOT_CYCLES 2788, expected 2787``
+reset_read        ``reset_read: ERROR INFO read with rst_n asserted 40.0 ns after request returns
+                  00000000``
+reset_write       ``reset_write: ERROR request fields changed to write 0 address 0000 data 00000000``
+================  ===============================================================================
+
+The twelve existing runs pass on both RTLs. They cannot see faults 2 and 3, because the SLOT_CYCLES check
+compares the register with the testbench's count up to the rise of chip_slot_ready, and both moved by
+the same cycle.
+
+Own checks on the level's layout run with ``make bugfix-checks`` and ``make bugfix-checks-bad``, which
+are release 2.1's with the level's folders and the same targets. ``make bugfix-equivalence-placed`` (in
+CI) and ``make bugfix-equivalence`` (in ``make signoff``) prove the placed and the layout netlists equal
+to the mended RTL.

@@ -49,6 +49,7 @@ Run  Netlist          Reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow   
 33   49,862 / 7,746   GDS           +1.027     0          +0.068     --               0      --                    19_release_2_1
 34   49,862 / 7,746   GDS           +0.977     0          +0.087     0 / 75           0      2,291,776 (69%)       19_release_2_1
 35   49,862 / 7,746   GDS           +0.977     0          +0.087     0 / 75           0      2,291,776 (69%)       19_release_2_1
+36   49,745 / 7,746   GDS           +1.181     0          +0.079     --               0      --                    20_release_2_2
 ===  ===============  ============  =========  =========  =========  ===============  =====  ====================  ==========================
 
 Runs 1 to 3 started from one placement. Run 1's log was overwritten by a
