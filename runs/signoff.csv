@@ -19,6 +19,26 @@ jtp,slot_lane_cycles,63672
 jtp,synth_cells,48901
 jtp,timed_endpoints,44374
 jtp,wire_length_um,3.3164e+06
+jtp_bugfix,bench_idle_end_ns,199967
+jtp_bugfix,bench_idle_start_ns,3967
+jtp_bugfix,bench_lanes,2
+jtp_bugfix,bench_load_end_ns,2.70409e+06
+jtp_bugfix,bench_load_start_ns,679010
+jtp_bugfix,bench_slot_cycles,31835
+jtp_bugfix,cell_area_um2,1.01038e+06
+jtp_bugfix,core_area_um2,3.32529e+06
+jtp_bugfix,die_area_um2,3.39969e+06
+jtp_bugfix,excepted_endpoints,182
+jtp_bugfix,exceptions,12
+jtp_bugfix,hold_slack_ns,0.078545
+jtp_bugfix,max_delays_ns,9.76562
+jtp_bugfix,period_ns,9.76562
+jtp_bugfix,power_mw,15.8387
+jtp_bugfix,setup_slack_ns,1.1809
+jtp_bugfix,slot_lane_cycles,63670
+jtp_bugfix,synth_cells,49745
+jtp_bugfix,timed_endpoints,44382
+jtp_bugfix,wire_length_um,3.5251e+06
 jtp_compact,bench_idle_end_ns,199967
 jtp_compact,bench_idle_start_ns,3967
 jtp_compact,bench_lanes,2
