@@ -695,10 +695,10 @@ include flow/bugfix/flow.mk
 include flow/bugfix/checks.mk
 include eco/bugfix_tb_bad.mk
 
-# The kit's extra DRC rules, once on the release 1.3 GDS and once on the release 2.0 GDS, as for release 1.2
+# The kit's extra DRC rules, once each on the release 1.3, 2.0 and 2.2 GDS, as for release 1.2
 # The layouts are no prerequisites, so that the run never sets off a rebuild of a released layout.
-.PHONY: eco3-extra-drc compact-extra-drc
-eco3-extra-drc compact-extra-drc: %-extra-drc:
+.PHONY: eco3-extra-drc compact-extra-drc bugfix-extra-drc
+eco3-extra-drc compact-extra-drc bugfix-extra-drc: %-extra-drc:
 	test -f build/$*/final/jtp.gds
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/jtp_$*.toml > build/$*/extra_drc.toml
 	grep -qx 'extra_rules = true' build/$*/extra_drc.toml
