@@ -845,6 +845,36 @@ failing on an untied spare and on a missing group, and the pin order check faili
 before the pin stage. ``make low-power-correlation`` gives both correlation figures with the level's
 margins, running the slack script through the level's stage runner.
 
+Release 2.2
+===========
+
+Release 2.2 mends five faults of the RTL on release 2.1's sources (*jtp joint-transmission precoder:
+specification*, "Revisions") and is laid out once, as a new layout run of release 2.1's stages and
+settings on the same die, rather than as a functional ECO on release 2.1's routed layout. The mend takes
+the reset off 79 flops, so an ECO would have swapped every one of them, and a layout of the level takes
+about ten minutes here. Its targets are in ``flow/bugfix/flow.mk`` and its own checks in
+``flow/bugfix/checks.mk``, and every output lands under ``build/bugfix``.
+
+``make bugfix`` builds the level from the mended sources to the GDS. ``make bugfix-sources`` copies
+release 2.1's sources to ``build/bugfix/src`` and applies ``eco/bugfix_rtl.patch`` and
+``eco/bugfix_tb.patch``, and ``make bugfix-synth`` synthesizes them with release 1.0's script. The stages
+and targets are those of release 2.1 with ``bugfix`` in place of ``low-power`` (``make bugfix-cts``, say).
+The level's settings are release 2.1's settings file itself, and its pin and recovery stages run the
+scripts of ``flow/low_power``, so the pins land on release 2.1's shapes and the sign-off's frozen check
+holds the pins, their order and the outline to release 2.1's final DEF. Release 2.1's margins and
+recovery floor were kept, and they held on the level's own extraction (``make bugfix-correlation`` on
+run 36's layout and its sign-off extraction): placement read up to 0.179 ns better in setup than extracted
+against 0.85, the tree 0.073 against 0.69 and global routing 0.008 against 0.05, and in hold 0.111 against
+0.14, 0.034 against 0.15 and 0.043 against 0.06.
+
+``make bugfix-checks`` runs release 2.1's own checks on the level's layout with the same targets, and
+``make bugfix-checks-bad`` shows each failing on its bad input. ``make bugfix-correlation`` and ``make
+bugfix-gate-enables`` read the sign-off's extraction of the level, so they run after its sign-off.
+``make bugfix-views`` writes the hand-off views, each corner in a run of its own, and ``make
+bugfix-views-commit`` copies the abstract and the timing views to ``views/release_2.2``. ``make
+bugfix-extra-drc`` runs the kit's extra DRC rules on the level's GDS with the sign-off command, from a copy
+of the configuration that turns them on, in ``build/signoff_bugfix_extra_drc``.
+
 Technology set-up
 =================
 

@@ -699,11 +699,12 @@ These are the changes that the front end and software see:
 - A write cut by reg_rst_n takes effect as written or not at all. In earlier releases it could become a
   write of other data to another register.
 
-The figures below come from run 36, the layout of release 2.2 in the working tree and its sign-off
-checks.
+The figures below come from run 36, the layout of release 2.2 in the working tree, and its sign-off. Run
+37, the release run from a fresh clone, rebuilt that layout byte for byte and repeated its sign-off
+figures.
 
 =============================================  ==========================  ==========================
-Figure                                         Release 2.1 (run 34)        Release 2.2 (run 36)
+Figure                                         Release 2.1 (run 34)        Release 2.2 (runs 36, 37)
 =============================================  ==========================  ==========================
 Power, typical corner, whole workload          16.08 mW                    15.84 mW
 Idle / full load, typical corner               1.647 / 12.958 mW (12.7%)   1.561 / 12.718 mW (12.3%)
@@ -723,20 +724,20 @@ Known limits
 ------------
 
 - The estimated net capacitance misses its correlation target, 45.8% of long nets within 10% of extracted
-  against 90% (runs 12 and 13), and 44.3% of 7,233 nets on run 19. Three estimates were tried on run 9: the
-  platform's table (29.6%), the table fitted to this block (44.2%) and the router's estimate from the
-  extraction rules (38.8%). Even a table per layer on each net's exact routed lengths puts only 33.5%
-  within 10%, and 59.6% with the routed wire density added (run 13). The cause is the coupling to
-  neighbouring nets, which runs from 3% to 48% of a long net's capacitance. The slack target, which is
-  what the estimate serves, is met. *Layout flow*, "Correlation", gives the figures.
-- The release sign-off runs the kit's main DRC rules only. The extra rules were run on the GDS of run 18
-  on their own and found no marker (as on run 13). Density was not checked, and the sign-off's router
-  check skips some LEF58_ENCLOSURE rules of the LEF.
+  against 90% (runs 12 and 13), 44.3% of 7,233 nets on run 19 and 48.5% of 7,945 on release 2.2 (run 37).
+  Three estimates were tried on run 9: the platform's table (29.6%), the table fitted to this block
+  (44.2%) and the router's estimate from the extraction rules (38.8%). Even a table per layer on each
+  net's exact routed lengths puts only 33.5% within 10%, and 59.6% with the routed wire density added (run
+  13). The cause is the coupling to neighbouring nets, which runs from 3% to 48% of a long net's
+  capacitance. The slack target, which is what the estimate serves, is met. *Layout flow*, "Correlation",
+  gives the figures.
+- The release sign-off runs the kit's main DRC rules only. The extra rules were run on their own on the
+  GDS of run 18 (release 1.0) and of run 36 (release 2.2) and found no marker. Density was not checked,
+  and the sign-off's router check skips some LEF58_ENCLOSURE rules of the LEF.
 - The abstract is 0.08 um wider and 1.34 um taller than the die (see "Outline and pins").
 - The SRAMs are black boxes in DRC and LVS.
 - The static IR drop was read with an ideal supply at every TopMetal1 strap.
-- Hold at the fast corner has +0.071 ns (run 19), the thinnest margin of the block. The flow's own
-  extraction reads +0.074 ns on run 18.
+- Hold at the fast corner has +0.079 ns on release 2.2 (run 37), the thinnest margin of the block.
 - The timing views leave out the exceptions that name a ``-to`` point, which in these constraints are the
   crossings between ``reg_clk`` and ``clk``. A check in the views that involves both clocks can therefore
   read tighter than the block's own timing.

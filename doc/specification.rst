@@ -1281,6 +1281,12 @@ RTL       The RTL frozen at commit 1905de9, signed off in runs 12 and 13.
           power recovery stage after the clock tree ("Low-power release"). Built from commit cb8d7e1
           and signed off in run 35 (``runs/19_release_2_1.rst``). The capacitance correlation stays
           open.
+2.2       Release 2.2 (level ``jtp_bugfix``): release 2.1's function, die, pins and abstract with five
+          faults of the RTL mended: a ready slot at diff 128 is discarded, chip_slot_ready rises in the
+          first cycle in which a ready slot waits, SLOT_CYCLES counts to the ready cycle, and the words
+          that cross between the two clocks are held through the other domain's reset. Laid out anew with
+          release 2.1's stages and settings, built from commit 1822211 and signed off in run 37
+          (``runs/20_release_2_2.rst``). The capacitance correlation stays open.
 ========  ============================================================================================
 
 

@@ -735,7 +735,7 @@ must pass before you rely on them:
 Check                                Bad input                                   Expected failure
 ===================================  ==========================================  ================================
 ``low-power-floorplan-bad``          the layout against a core one row short      ``core size``
-``low-power-floorplan-spares-bad``   a spare input off its tie, group g33 gone    ``spare ties``; ``spare groups``,
+``low-power-floorplan-spares-bad``   a spare input off its tie, group g33 gone   ``spare ties``; ``spare groups``,
                                                                                  ``spare distance``
 ``low-power-pin-order-bad``          the floorplan before the pin stage           ``pin_order: FAIL``
 ===================================  ==========================================  ================================
@@ -840,3 +840,14 @@ Own checks on the level's layout run with ``make bugfix-checks`` and ``make bugf
 are release 2.1's with the level's folders and the same targets. ``make bugfix-equivalence-placed`` (in
 CI) and ``make bugfix-equivalence`` (in ``make signoff``) prove the placed and the layout netlists equal
 to the mended RTL.
+
+Surviving mutants of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's draw on the mended RTL caught 29 of 30 mutants over all modules and 16 of 20 in control
+logic in the full sign-off of run 36, against bars of 26 and 14, and run 37, the release run from a fresh
+clone, drew the same mutants with the same verdicts. Its survivors are release 2.1's five: 7, 96, 99 and
+108, with the answers in "Surviving mutants", and 102, ``u_control.response_start`` without a reset,
+which no port shows, for the reason given under "Surviving mutants of release 2.1". No mutant of the
+draw falls on the lines of the five mends. Each mend is undone in release 2.1's RTL, and each new test
+fails there (``make bugfix-tests-unmended``, above).

@@ -6,7 +6,8 @@ Release 2.2 mends five faults of the RTL that releases 1.0 to 2.1 share. It is i
 2.1's die with release 2.1's stages and settings, rather than as a functional ECO. The mend of the register
 crossing takes the reset off 79 flops, which on a routed layout means swapping every one of them, and a
 layout of this level takes about ten minutes here. The pin stage and the sign-off's frozen check keep
-release 2.1's abstract. Run 36 was made in the working tree, and no release run from a fresh clone was made.
+release 2.1's abstract. Run 36 was made in the working tree, and run 37 is the release run from a fresh
+clone, which rebuilt run 36's layout byte for byte.
 
 Causes and mends
 ----------------
@@ -78,10 +79,85 @@ Synthesized cells                 49,862                   49,745
 proved the layout netlist equal to the mended RTL. The LEF equals release 2.1's but for the pins'
 antenna figures.
 
+Run 36: the full sign-off
+-------------------------
+
+The full sign-off of the level, ``signoff run signoff/jtp_bugfix.toml -j 8 --record``, then ran on run
+36's layout in the working tree in 1,855 s and wrote the level's 20 figures to ``runs/signoff.csv``
+(commit d6f8dbf)::
+
+    PASS  bench        16 of 16 items passed, 869 s
+    PASS  gatesim      24 of 24 items passed, 1507 s
+    PASS  drc          3 of 3 items passed, 1699 s
+    PASS  rtl          7 of 7 items passed, 1726 s
+    PASS  mutants      2 of 2 items passed, 1855 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS jtp_bugfix: 31 passed; not applicable: levels, faults, record
+
+The mutant draw caught 29 of 30 over all modules and 16 of 20 in control logic (bars 26 and 14). The
+survivors are release 2.1's: 7, and 96, 99, 102 and 108 in control logic (*Verification plan*,
+"Surviving mutants of release 2.2").
+
+``make bugfix-correlation`` on the same layout and extraction::
+
+    slack_correlation: 0 of 200 endpoints below the estimate less the 0.850 ns margin (estimate at most +0.032 ns over extracted): PASS
+    slack_correlation: 0 of 200 endpoints below the estimate less the 0.690 ns margin (estimate at most +0.064 ns over extracted): PASS
+    slack_correlation: 0 of 200 endpoints below the estimate less the 0.050 ns margin (estimate at most -0.151 ns over extracted): PASS
+    rc_correlation: 48.5% of 7945 nets over 100 um within 10% of extracted wire capacitance, target at least 90%: MISS
+
+The setup optimism over the worst 200 endpoints was 0.179 ns at placement, 0.073 ns at the clock tree and
+0.008 ns at global routing, against margins of 0.85, 0.69 and 0.05 ns, and the hold optimism 0.111, 0.034
+and 0.043 ns against 0.14, 0.15 and 0.06 ns. ``make bugfix-gate-enables`` read enable slacks at the slow
+corner of 5.098 to 5.304 ns on the eight slot gates, 2.417 ns on the chip bus gate, 8.102 and 7.914 ns on
+the two symbol gates and 3.649 to 3.653 ns on the four gates that synthesis inferred.
+
+Run 37: the release run
+-----------------------
+
+A fresh clone of commit 1822211, with an empty build folder and an empty home folder, ran ``make signoff
+SIGNOFF_FLAGS=--record`` in 2,310 s (39 min). It built release 2.1's layout, as the abstract that the
+level must keep, and release 2.2's, wrote release 2.2's views and ran its sign-off at eight threads beside
+the own checks::
+
+    bugfix_views exit 0
+    bugfix_checks exit 0
+    bugfix_tests_unmended exit 0
+    bugfix_crossing_watch exit 0
+    bugfix_signoff exit 0
+    bugfix_equivalence exit 0
+    bugfix_correlation exit 2
+    bugfix_gate_enables exit 0
+
+    SIGNOFF PASS jtp_bugfix: 31 passed; not applicable: levels, faults, record
+
+The correlation step exits with 2 because the capacitance figure misses, as on every release, and its
+figures equal run 36's. The final DEFs of releases 2.1 and 2.2 equal those of the working tree (runs 34
+and 36) byte for byte, the rebuilt LEF and Liberty views equal those in ``views/release_2.2``, and the 20
+recorded figures equal those of commit d6f8dbf. The mutant draw and its survivors were those of run 36.
+The release sign-off, ``signoff run signoff/jtp_bugfix.toml --release`` with an output folder of its own,
+ran at six threads in the working tree at commit d6f8dbf on run 36's layout, which run 37 showed to be
+the release's, beside run 37, and took 2,288 s::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS jtp_bugfix: 32 passed; not applicable: levels, faults
+
+Extra DRC rules
+---------------
+
+The kit's extra rules ran once on run 36's GDS (``make bugfix-extra-drc``, the sign-off command with a copy
+of the configuration that sets ``extra_rules = true``, in an output folder of its own), at commit f21f994
+beside run 37's last steps::
+
+    PASS  drc          3 of 3 items passed, 3993 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+        note: density was not checked
+
+It ran 862 rules, and every deck (front, back, wells and six extra decks) reported 0 markers.
+
+CI on a clean clone of commit f21f994 with an empty home folder passed in 927 s.
+
 Not done
 --------
 
-The sign-off has not yet given a verdict on the level: its figures were never recorded (``--record``),
-and the mutant, IR and power steps of the last ``--only`` run had not ended when the work stopped. No
-release run from a fresh clone was made, the correlation figures and the gate enable report were not
-taken on release 2.2, and density and the kit's extra DRC rules were not run.
+Density was not checked, and the capacitance correlation stays open (``signoff/pending``).

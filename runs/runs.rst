@@ -49,7 +49,8 @@ Run  Netlist          Reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow   
 33   49,862 / 7,746   GDS           +1.027     0          +0.068     --               0      --                    19_release_2_1
 34   49,862 / 7,746   GDS           +0.977     0          +0.087     0 / 75           0      2,291,776 (69%)       19_release_2_1
 35   49,862 / 7,746   GDS           +0.977     0          +0.087     0 / 75           0      2,291,776 (69%)       19_release_2_1
-36   49,745 / 7,746   GDS           +1.181     0          +0.079     --               0      --                    20_release_2_2
+36   49,745 / 7,746   GDS           +1.181     0          +0.079     0 / 197          0      2,288,780 (69%)       20_release_2_2
+37   49,745 / 7,746   GDS           +1.181     0          +0.079     0 / 197          0      2,288,780 (69%)       20_release_2_2
 ===  ===============  ============  =========  =========  =========  ===============  =====  ====================  ==========================
 
 Runs 1 to 3 started from one placement. Run 1's log was overwritten by a
@@ -61,6 +62,8 @@ area is that of the clock-tree stage.
 Runs 30 to 35 are release 2.1 on release 2.0's die. Later runs of the level overwrote the logs of runs 31
 to 33, so only the figures noted at the time are kept; run 32's sign-off read +1.019 ns of setup and
 +0.073 ns of hold. Run 35 is run 34 rebuilt from a fresh clone of commit cb8d7e1.
+Runs 36 and 37 are release 2.2 on the same die. Run 37 is run 36 rebuilt from a fresh clone of commit
+1822211.
 
 Run 13 is run 12 rebuilt from a clean clone of the repository, with the same sources;
 every figure repeated and its sign-off passed (``10_rebuild_pass.rst``).

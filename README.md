@@ -27,42 +27,42 @@ stay in the repository, and their stages, ECO scripts and metal-only fix scripts
 neither `make signoff` nor CI runs them. They are built and signed off by `make signoff` at commit 92dbf48
 (run 35 on commit cb8d7e1, `runs/19_release_2_1.rst`).
 
-Release 2.2 is **not yet signed off**. Run 36 laid it out once in the working tree and ran the sign-off's
-checks on it in parts (`runs/20_release_2_2.rst`). Every check that ran passed once the testbench stayed
-on the ports, but the sign-off has no recorded figures for the level yet (`--record`), its mutant run had
-not ended, and no release run from a fresh clone was made.
+Release 2.2 is signed off: run 37, the release run from a fresh clone of commit 1822211, rebuilt run 36's
+layout byte for byte and gave `SIGNOFF PASS jtp_bugfix: 31 passed`, and the release sign-off (`--release`)
+gave `SIGNOFF PASS jtp_bugfix: 32 passed` with every recorded figure compared (`runs/20_release_2_2.rst`).
 
 ## Targets and results
 
-| Target | Limit | Release 2.2 (run 36) | Source |
+| Target | Limit | Release 2.2 (runs 36 and 37) | Source |
 |---|---|---|---|
-| Power, typical corner, whole sustained workload | <= 18.0 mW, over >= 3,250,000 ns | 15.84 mW (release 2.1: 16.08 mW) | sign-off power, run 36 |
-| Core clock, slow corner, 5% OCV, 0.3 ns setup and 50 ps hold uncertainty | 9.765625 ns, slack >= 0 | setup +1.181 ns, hold +0.079 ns | sign-off slack, run 36 |
-| Port budgets (est 3.9, sym 4.9, strobes 3.9, chips 5.3, register port 18 ns) | as stated | met | sign-off sdc and slack, run 36 |
-| Throughput, worst slot of the sustained workload | <= 48,000 cycles (96,000/LANES), <= 69,120 | 31,835 cycles at LANES = 2 | testbench `+test=workload`, run 36 |
-| Outline | release 2.1's die, pins and pin order | equal to release 2.1's | sign-off frozen, run 36 |
-| Clock insertion delay / skew over every clk sink, SRAMs included | <= 2.7 ns / <= 0.6 ns | slow 2.002 / 0.481 ns, fast 0.969 / 0.271 ns | `make bugfix-checks`, run 36 |
-| Core flops behind clock gates | >= 90% | 98.5% (the 80 spare flops left out) | `make bugfix-checks`, run 36 |
-| Idle standard-cell power | <= 15% of full load | 12.3% (1.561 against 12.718 mW) | `make bugfix-checks`, run 36 |
-| Static IR drop | <= 2% per rail | 0.030% on VDD, 0.041% on VSS | sign-off ir, run 36 |
-| Estimated net capacitance within 10% of extracted | 90% of nets > 100 um | **not measured on release 2.2, open** | `make bugfix-correlation` |
-| DRC and LVS with the kit's decks | clean | clean | sign-off drc and lvs, run 36 |
-| Spare groups | every row point within 200 um of a group | worst 193.1 um | `make bugfix-checks`, run 36 |
-| Scan chains | lengths differ by at most one | chains 0 and 1 969 flops, the other six 968; shift passes on all eight | `make bugfix-checks`, run 36 |
+| Power, typical corner, whole sustained workload | <= 18.0 mW, over >= 3,250,000 ns | 15.84 mW (release 2.1: 16.08 mW) | sign-off power, run 37 |
+| Core clock, slow corner, 5% OCV, 0.3 ns setup and 50 ps hold uncertainty | 9.765625 ns, slack >= 0 | setup +1.181 ns, hold +0.079 ns | sign-off slack, run 37 |
+| Port budgets (est 3.9, sym 4.9, strobes 3.9, chips 5.3, register port 18 ns) | as stated | met | sign-off sdc and slack, run 37 |
+| Throughput, worst slot of the sustained workload | <= 48,000 cycles (96,000/LANES), <= 69,120 | 31,835 cycles at LANES = 2 | testbench `+test=workload`, sign-off bench, run 37 |
+| Outline | release 2.1's die, pins and pin order | equal to release 2.1's | sign-off frozen, run 37 |
+| Clock insertion delay / skew over every clk sink, SRAMs included | <= 2.7 ns / <= 0.6 ns | slow 2.002 / 0.481 ns, fast 0.969 / 0.271 ns | `make bugfix-checks`, run 37 |
+| Core flops behind clock gates | >= 90% | 98.5% (the 80 spare flops left out) | `make bugfix-checks`, run 37 |
+| Idle standard-cell power | <= 15% of full load | 12.3% (1.561 against 12.718 mW) | `make bugfix-checks`, run 37 |
+| Static IR drop | <= 2% per rail | 0.030% on VDD, 0.041% on VSS | sign-off ir, run 37 |
+| Estimated net capacitance within 10% of extracted | 90% of nets > 100 um | **48.5% of 7,945 nets, open** (release 2.1: 46.0%) | `make bugfix-correlation`, run 37 |
+| DRC and LVS with the kit's decks | clean | clean | sign-off drc and lvs, run 37 |
+| Spare groups | every row point within 200 um of a group | worst 193.1 um | `make bugfix-checks`, run 37 |
+| Scan chains | lengths differ by at most one | chains 0 and 1 969 flops, the other six 968; shift passes on all eight | `make bugfix-checks`, run 37 |
 
 Release 2.1 (run 35, commit cb8d7e1) was signed off at every level that the command judges, with the
 verdict `SIGNOFF PASS jtp_low_power: 32 passed` from its release run, and releases 1.0 to 2.0 before it
 (`runs/19_release_2_1.rst`).
 
-Open on release 2.2: the sign-off verdict, the recorded figures, the mutant run, the release run from a
-fresh clone and the two correlation figures (`make bugfix-correlation`) have still to be made. The
-capacitance correlation misses on every release and stands in `signoff/pending`, because the coupling to
-neighbouring nets, from 3% to 48% of a long net's capacitance, is not in any estimate of the router's form
-(run 13). Density rules and the kit's extra DRC rules were not run on release 2.2. The new reset tests
+Open on release 2.2: the capacitance correlation misses, as on every release, and stands in
+`signoff/pending`, because the coupling to neighbouring nets, from 3% to 48% of a long net's capacitance,
+is not in any estimate of the router's form (run 13). `make signoff` therefore ends with a non-zero status
+from the correlation step alone. Density rules were not run. The kit's extra DRC rules ran once on release
+2.2's GDS, outside the release run, and found no marker (`make bugfix-extra-drc`). The new reset tests
 watch the crossing inside the block only with the watcher of the own checks (`make
 bugfix-crossing-watch`), since the sign-off's testbench stays on the ports, and in zero-delay simulation
-fault 5 shows at the ports only as a harmless read. The RTL of release 1.0 is frozen (see the
-specification's "RTL freeze"), and the changes of releases 1.1, 1.3, 2.1 and 2.2 stand as patches in
+fault 5 shows at the ports only as a harmless read. The sign-off's mutant draw leaves five survivors (7,
+96, 99, 102 and 108), answered or listed in `doc/verification.rst`. The RTL of release 1.0 is frozen (see
+the specification's "RTL freeze"), and the changes of releases 1.1, 1.3, 2.1 and 2.2 stand as patches in
 `eco/`. Every level is a single flat level, so its own timing is its flat timing.
 
 ## Views of each release
