@@ -850,4 +850,6 @@ clone, drew the same mutants with the same verdicts. Its survivors are release 2
 108, with the answers in "Surviving mutants", and 102, ``u_control.response_start`` without a reset,
 which no port shows, for the reason given under "Surviving mutants of release 2.1". No mutant of the
 draw falls on the lines of the five mends. Each mend is undone in release 2.1's RTL, and each new test
-fails there (``make bugfix-tests-unmended``, above).
+fails there (``make bugfix-tests-unmended``, above). In CI on a clean clone of commit 48a70f1 the draw's
+rule set mutant 102 aside as a change of a RAM's idle pins or unused reads only, as in release 2.1's CI,
+and the draw caught 29 of 30 and 17 of 20, with survivors 7, 96, 99 and 108.
