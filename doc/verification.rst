@@ -852,4 +852,7 @@ which no port shows, for the reason given under "Surviving mutants of release 2.
 draw falls on the lines of the five mends. Each mend is undone in release 2.1's RTL, and each new test
 fails there (``make bugfix-tests-unmended``, above). In CI on a clean clone of commit 48a70f1 the draw's
 rule set mutant 102 aside as a change of a RAM's idle pins or unused reads only, as in release 2.1's CI,
-and the draw caught 29 of 30 and 17 of 20, with survivors 7, 96, 99 and 108.
+and the draw caught 29 of 30 and 17 of 20, with survivors 7, 96, 99 and 108. Release 2.2's
+``jtp_factor.v`` is release 1.0's file unchanged, and the proofs of mutant 96 leave every input of the
+factor free, so they hold for release 2.2 as run. The probe check of mutant 99 (``make mutant-gate``) runs
+release 1.0's testbench on release 1.0's RTL and was not run on release 2.2.
